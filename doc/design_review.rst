@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the statement of work in three passes
+(ordinary operation; limits, errors and mode changes; budgets), and read again later for the cases
+D1 to D3. Each row gives the failing case, its severity, the fix that the specification now carries, and
+the testbench run or flow run that covers it. No fix eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With FAS offsets counted 0 to 15 in the previous word, a frame at offset 0 completes its aligned word
+       only when the next valid word arrives. An idle cycle then delays output words by one or two cycles, and
+       the last locators of a row reach the store after the lanes have loaded.
+     - high
+     - Offsets run from 1 to 16 in the window of the previous and current word, and offset 16 takes the
+       current word whole, so every aligned word ends in the current input word.
+     - Runs ``offsets_a`` and ``offsets_b`` (all 16 offsets, idle cycles around row boundaries) with the
+       per-word latency assertion.
+   * - R2
+     - Out-of-frame words passed through the buffers as 255-word pseudo-rows. A re-lock just after a
+       pseudo-row boundary left the read side, which counted delayed ``rx_valid``, 254 words out of step.
+     - high
+     - Rows enter the buffers, syndrome array and solver only in frame, as whole rows. Out-of-frame words are
+       not output. The read side follows the delayed write enable and row start mark.
+     - Run ``relock`` (loss of frame mid-row, re-acquisition at another offset), checked word by word.
+   * - R3
+     - After a short pseudo-row, row r+3 started writing the buffer that row r-1 was still being read from,
+       so one single-port macro needed a read and a write in the same cycle.
+     - high
+     - As R2. With whole rows only, a buffer is next written at t0+1024 or later and last read at t0+879.
+     - Assertion in ``porpoise_row_buffer`` (no read and write in one cycle), active in every run, and run
+       ``relock``.
+   * - R4
+     - A fabric reset cleared the held request fields while the core, two synchronizer stages behind, could
+       still be sampling them, so a torn value could be written to a torn address.
+     - high
+     - Held opcode, address and data have no reset and load only while request and acknowledge are both low.
+       The core's held response is built the same way.
+     - Runs ``reset_sweep``, ``core_reset`` and ``fabric_reset``.
+   * - R5
+     - The synthesis clock-gating pass converts no register with a synchronous reset, and a hand gate enabled
+       only by the write strobe passes no edge during reset, so those registers stay unknown.
+     - medium
+     - Clock gates are instantiated through one wrapper, and every enable includes the domain's synchronized
+       reset.
+     - Four-state simulation of control outputs after reset, and the gated-register count of the synthesis
+       report.
+   * - R6
+     - The strip over the macro row (about 4,170 um2) could not hold the solver, root counter and register file
+       (about 3,361 um2) at a sensible density.
+     - high
+     - The control interface and register file move to the north edge beside the fabric pins, and the core
+       grows with R7.
+     - Placement density map and the floorplan check at the trial placement.
+   * - R7
+     - The first outline was sized with non-scan flops and reached about 58 to 60% utilization once scan
+       flops were counted.
+     - medium
+     - The outline is computed from the first synthesis with every flop counted at the scan flop's area.
+     - Utilization figure of the floorplan script at the trial placement.
+   * - R8
+     - The size table left out the write pipeline, the read capture and select registers and the lane stages
+       (about 1,500 to 1,760 flops).
+     - medium
+     - The size table includes them, and the planned size is corrected after the first synthesis.
+     - Cell count of the first synthesis in the run table.
+   * - D1
+     - Fifteen errors at x^(17i) with value alpha^(-136i) give S8 = 1 and all other syndromes 0. The locator
+       is 1 + x^9, whose x^9 term lies outside the nine stored coefficients, so a degree check on the stored
+       locator finds degree 0 with no roots and passes a corrupt codeword unflagged.
+     - high
+     - The solver's final length L = (16 - k)/2 goes with each locator. A codeword is flagged when k is
+       negative (L above 8) or when the root count differs from L, in the model and in the RTL.
+     - Run ``errors`` (this case, and codewords of 9 to 16 errors).
+   * - D2
+     - Match units programmed by row and column only hit in every frame where the overhead byte at that place
+       matches, so a trigger on a multiframed byte such as PSI[0] fires in the wrong frame.
+     - medium
+     - Each match unit has an 8-bit MFAS value and mask, compared with the word's MFAS tag.
+     - Run ``trigger`` (PSI[0] in MFAS 0 only).
+   * - D3
+     - Two fields of successive levels completing in one word: with one level step per word, the second hit
+       is lost and the trigger fires a frame late or never.
+     - medium
+     - Hits of a word are applied in the order of their last byte, and one word may complete several levels.
+     - Run ``trigger`` (two fields in one word completing two levels).
