@@ -1,0 +1,111 @@
+module porpoise_latency_line (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       fe_valid,
+  input  logic       fe_first,
+  output logic [3:0] read_enable,
+  output logic [7:0] read_address,
+  output logic       lane_valid,
+  output logic [1:0] lane_load,
+  output logic       lane_step,
+  output logic       tag_valid,
+  output logic       tag_first,
+  output logic [1:0] tag_row
+);
+
+  // 568 stages put the read request 573 cycles after the word's pin cycle,
+  // so that the output register holds the word 580 cycles after it
+  localparam int LINE_DEPTH = 568;
+  localparam int TAG_DEPTH = 6;
+  localparam int LANE_STAGE = 2;
+
+  // delay of the write pattern
+  logic [LINE_DEPTH-1:0] line_valid;
+  logic [LINE_DEPTH-1:0] line_first;
+  logic                  delayed_valid;
+  logic                  delayed_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[LINE_DEPTH-2:0], fe_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_first <= {line_first[LINE_DEPTH-2:0], fe_first};
+  end
+
+  assign delayed_valid = line_valid[LINE_DEPTH-1];
+  assign delayed_first = line_first[LINE_DEPTH-1];
+
+  // read side counters
+  logic [1:0] row_pointer;
+  logic [1:0] read_row;
+  logic [1:0] next_row;
+  logic       read_valid;
+  logic       read_first;
+
+  assign next_row = delayed_first ? row_pointer : read_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_pointer <= '0;
+      read_valid <= 1'b0;
+      read_enable <= '0;
+    end else begin
+      if (delayed_valid && delayed_first) begin
+        row_pointer <= row_pointer + 2'd1;
+      end
+      read_valid <= delayed_valid;
+      for (int b = 0; b < 4; b++) begin
+        read_enable[b] <= delayed_valid && next_row == 2'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (delayed_valid) begin
+      read_row <= next_row;
+      read_first <= delayed_first;
+      read_address <= delayed_first ? 8'd0 : read_address + 8'd1;
+    end
+  end
+
+  // row tags toward the lanes and the output register
+  logic [TAG_DEPTH:1]     stage_valid;
+  logic [TAG_DEPTH:1]     stage_first;
+  logic [TAG_DEPTH:1][1:0] stage_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[TAG_DEPTH-1:1], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[TAG_DEPTH-1:1], read_first};
+    stage_row <= {stage_row[TAG_DEPTH-1:1], read_row};
+  end
+
+  // lane term selects, one-hot by store bank, cleared by reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_load <= '0;
+      lane_step <= 1'b0;
+    end else begin
+      lane_load[0] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && !stage_row[LANE_STAGE-1][0];
+      lane_load[1] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && stage_row[LANE_STAGE-1][0];
+      lane_step <= stage_valid[LANE_STAGE-1] && !stage_first[LANE_STAGE-1];
+    end
+  end
+
+  assign lane_valid = stage_valid[LANE_STAGE];
+  assign tag_valid = stage_valid[TAG_DEPTH];
+  assign tag_first = stage_first[TAG_DEPTH];
+  assign tag_row = stage_row[TAG_DEPTH];
+
+endmodule
