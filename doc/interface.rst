@@ -280,8 +280,9 @@ Registers are 32 bits wide at word addresses. Unused bits read 0, and every read
    * - 0x002
      - STATUS
      - read only
-     - [0] in frame, [1] armed, [2] fired, [5:4] current trigger level while armed, 0 otherwise. Fired stays
-       set until arm is written with 1, and a write of arm = 0 leaves it unchanged.
+     - [0] in frame, [1] armed, [2] fired, [5:4] current trigger level. After a fire or a disarm the level
+       field keeps the level at which the sequencer stopped. Fired stays set until arm is written with 1, and
+       a write of arm = 0 leaves it unchanged.
    * - 0x003
      - CORRECTED
      - read, write clears
@@ -363,8 +364,9 @@ Meeting rules
    * - counter read while it counts
      - The read returns the value before that cycle's increment, and no increment is lost.
    * - settings write to a match unit or level while words are matched
-     - Words output 4 or more cycles after the write takes effect in the core use the new setting. For words
-       already in the compare pipeline the order is free.
+     - A write takes effect in the core in its execute cycle, after the request synchronizer and the load
+       and decode cycles. Words output 4 or more cycles after the execute cycle use the new setting. For
+       words already in the compare pipeline the order is free.
    * - arm write in the cycle in which the sequencer fires
      - ``trig_fire`` still pulses, and the sequencer is left armed at level 0 with fired clear.
    * - request on ``ctl_in`` while a response is pending
@@ -384,8 +386,10 @@ Either reset must be held low for at least 64 ns with both clocks running.
    * - ``core_rst_n``
      - ``dec_valid``, ``dec_locked`` and ``trig_fire`` are low from the third ``core_clk`` edge after the reset
        is sampled until a new frame is confirmed after the reset ends. Registers and counters return to their
-       reset values. A control access in flight is answered with status 3, and ``ctl_in_ready`` stays low
-       until the fabric side has seen the core leave reset.
+       reset values. A request already handed to the core is answered with status 3. A packet still arriving
+       pauses with ``ctl_in_ready`` low and is executed after the reset. A finished response that has not been
+       taken is held with ``ctl_out_valid`` low and offered again unchanged once the fabric side has seen the
+       core leave reset.
    * - ``fabric_rst_n``
      - ``ctl_in_ready`` and ``ctl_out_valid`` are low during the reset, a pending response is dropped, and the
        core registers keep their values, except where the core had already started an access, which then
