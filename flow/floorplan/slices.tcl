@@ -1,0 +1,47 @@
+set block [ord::get_db_block]
+
+# rows, placed cells and the slice registers for the assignment
+set export [file join $::env(OBJECTS_DIR) slices.txt]
+set out [open $export w]
+puts $out "dbu [$block getDbUnitsPerMicron]"
+foreach {unit range} [list syndrome $::env(FLOORPLAN_SYNDROME_X) lanes $::env(FLOORPLAN_LANE_X)] {
+  puts $out "region $unit [ord::microns_to_dbu [lindex $range 0]] [ord::microns_to_dbu [lindex $range 1]]"
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  puts $out "row [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]"
+}
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    puts $out "blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  } elseif {[regexp {^(DFF|SDF)} [$master getName]] && [regexp {g_(slice|lane)\\?\[} [$inst getName]]} {
+    puts $out "register [$inst getName] [$master getWidth] [$master getHeight]"
+    incr registers
+  }
+}
+close $out
+
+set table [file join $::env(RESULTS_DIR) slices.csv]
+exec python3 [file join [file dirname [info script]] slices.py] $export $table >@ stdout
+
+# fixed, so that the placers build the logic around them and legalization cannot move them out
+# of their slices
+set in [open $table]
+gets $in header
+set placed 0
+while {[gets $in line] >= 0} {
+  lassign [split $line ,] name unit slice bit x y orient
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+close $in
+if {$placed != $registers} {
+  utl::error FLW 702 "$placed of $registers slice registers placed"
+}
+utl::info FLW 703 "$placed slice registers fixed in place, table $table"
