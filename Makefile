@@ -1,0 +1,3 @@
+.DEFAULT_GOAL := place
+
+include flow/flow.mk

@@ -1,0 +1,66 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 4
+
+WORK_HOME = build/porpoise_fec
+RESULTS = $(WORK_HOME)/results/asap7/porpoise_fec/$(FLOW_VARIANT)
+STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# the platform sets this list after the design's config, so it is given on make's command line;
+# DFFHQx4 and DFFLQx4 have no scan twin, and the platform's ban on SDF* is left out so that
+# repair can size the scan flops
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# synthesis maps without SLVT, which then comes only from repair on the paths that need it, so
+# that its share stays under the specification's 28%
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+
+# stage keys
+# a stage is redone when the hash of its inputs, chained from the stage before, has no stamp yet
+stage_key = $(shell (echo '$(1)'; sha256sum $(sort $(2)) /dev/null) | sha256sum | cut -c1-16)
+flow_files = $(shell find $(1) -type f -not -name '*.pyc' 2>/dev/null)
+
+SETTINGS = $(SYNTH_DONT_USE) $(filter-out NUM_CORES=% FLOW_VARIANT=%,$(MAKEOVERRIDES))
+SYNTH_KEY := $(call stage_key,$(SETTINGS),$(wildcard rtl/*.sv) constraints/porpoise_fec.sdc flow/config.mk flow/synth.mk)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/floorplan.mk $(call flow_files,flow/floorplan flow/scan))
+GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl)
+PLACE_KEY := $(call stage_key,$(GLOBAL_PLACE_KEY),flow/repair_setup.tcl)
+
+.PHONY: synth floorplan global_place place check_unconstrained check_floorplan
+synth: $(STAMPS)/synth-$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+global_place: $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
+place: $(STAMPS)/place-$(PLACE_KEY)
+
+$(STAMPS)/synth-$(SYNTH_KEY):
+	rm -f $(STAMPS)/* $(RESULTS)/clock_period.txt
+	mkdir -p $(STAMPS)
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/*place-*
+	openroad -python -exit -no_splash flow/floorplan/outline.py $(RESULTS)/1_synth.odb $(RESULTS)/outline.mk
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	touch $@
+
+$(STAMPS)/global_place-$(GLOBAL_PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/*place-*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
+	rm -f $(STAMPS)/place-*
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# a database named on the command line is checked as it is
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+check_unconstrained: $(if $(filter command line,$(origin CHECK_ODB)),,global_place)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=flow/check_unconstrained RUN_LOG_NAME_STEM=check_unconstrained CHECK_ODB=$(CHECK_ODB)
+
+check_floorplan: global_place
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT="flow/floorplan/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.odb $(RESULTS)/slices.csv" RUN_LOG_NAME_STEM=check_floorplan

@@ -1,0 +1,11 @@
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/floorplan/slices.tcl
+export PLACE_DENSITY = 0.62
+
+# timing-driven placement first strips the synthesis buffers, and its virtual repair of the nets
+# left with 2,000 to 18,000 loads had not finished after 15 minutes, so timing is left to the
+# repair after placement
+export GPL_TIMING_DRIVEN = 0
+
+export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
+export POST_RESIZE_TCL = flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/repair_setup.tcl
