@@ -31,8 +31,8 @@ module porpoise_back_end
   logic [3:0] read_enable;
   logic [7:0] read_address;
   logic       lane_valid;
-  logic [1:0] lane_load;
-  logic       lane_step;
+  logic [31:0] lane_load;
+  logic [15:0] lane_step;
   logic       tag_valid;
   logic       tag_first;
   logic [1:0] tag_row;
@@ -119,8 +119,8 @@ module porpoise_back_end
       .start_omega        (start_omega),
       .loc_uncorrectable  (loc_uncorrectable),
       .lane_valid         (lane_valid),
-      .lane_load          (lane_load),
-      .lane_step          (lane_step),
+      .lane_load          (lane_load[2*k +: 2]),
+      .lane_step          (lane_step[k]),
       .read_byte          (read_word[127-8*k -: 8]),
       .lane_data          (lane_data[k]),
       .lane_error         (lane_error[k]),

@@ -68,7 +68,7 @@ module porpoise_control_interface (
   logic       header_accept;
   logic       single_malformed;
   logic       discard_done;
-  logic       issue;
+  logic       launch;
   logic       abort;
   logic       answer;
 
@@ -80,7 +80,7 @@ module porpoise_control_interface (
   assign header_accept = accept_in && state == IDLE;
   assign single_malformed = header_accept && ctl_in_last && !header_read;
   assign discard_done = accept_in && ctl_in_last && state == DISCARD;
-  assign issue = accept_in && ctl_in_last && ((state == IDLE && header_read) || state == WRITE_DATA);
+  assign launch = accept_in && ctl_in_last && ((state == IDLE && header_read) || state == WRITE_DATA);
   assign abort = state == REQUEST && core_reset_seen;
   assign answer = state == REQUEST && !core_reset_seen && acknowledge_seen;
 
@@ -138,7 +138,7 @@ module porpoise_control_interface (
       ctl_in_ready <= !core_reset_seen
                    && !acknowledge_seen
                    && (state_next == IDLE || state_next == WRITE_DATA || state_next == DISCARD);
-      if (issue) begin
+      if (launch) begin
         request <= 1'b1;
       end else if (abort || answer) begin
         request <= 1'b0;

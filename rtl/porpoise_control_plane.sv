@@ -1,5 +1,5 @@
 module porpoise_control_plane #(
-  parameter int MATCH_UNITS = 8
+  parameter int MATCH_UNITS = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -13,6 +13,8 @@ module porpoise_descrambler (
   output logic [7:0]   fe_word,
   output logic [1:0]   fe_row,
   output logic         fe_first,
+  output logic [15:0]  fe_slice_first,
+  output logic [15:0]  fe_slice_bank,
   output logic         fe_last,
   output logic         fe_locked,
   output logic         fe_frame_lost
@@ -100,6 +102,15 @@ module porpoise_descrambler (
     fe_row <= align_row;
     fe_first <= align_word == 8'd0;
     fe_last <= align_word == LAST_WORD;
+  end
+
+  // one copy of the row controls for each syndrome slice; keep stops synthesis from merging them,
+  // since a single register would drive all 4,096 accumulator selects through a long buffer chain
+  for (genvar k = 0; k < 16; k++) begin : g_slice_control
+    (* keep *) always_ff @(posedge clk) begin
+      fe_slice_first[k] <= align_word == 8'd0;
+      fe_slice_bank[k] <= align_row[0];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 module porpoise_fec #(
-  parameter int MATCH_UNITS = 8
+  parameter int MATCH_UNITS = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -43,6 +43,8 @@ module porpoise_fec #(
   logic [7:0]   fe_word;
   logic [1:0]   fe_row;
   logic         fe_first;
+  logic [15:0]  fe_slice_first;
+  logic [15:0]  fe_slice_bank;
   logic         fe_last;
   logic         fe_locked;
   logic         fe_frame_lost;
@@ -98,6 +100,8 @@ module porpoise_fec #(
     .fe_word       (fe_word),
     .fe_row        (fe_row),
     .fe_first      (fe_first),
+    .fe_slice_first (fe_slice_first),
+    .fe_slice_bank (fe_slice_bank),
     .fe_last       (fe_last),
     .fe_locked     (fe_locked),
     .fe_frame_lost (fe_frame_lost)
@@ -112,7 +116,8 @@ module porpoise_fec #(
     .fe_data           (fe_data),
     .fe_word           (fe_word),
     .fe_row            (fe_row),
-    .fe_first          (fe_first),
+    .fe_slice_first    (fe_slice_first),
+    .fe_slice_bank     (fe_slice_bank),
     .fe_last           (fe_last),
     .loc_valid         (loc_valid),
     .loc_bank          (loc_bank),

@@ -9,6 +9,8 @@ module porpoise_front_end (
   output logic [7:0]   fe_word,
   output logic [1:0]   fe_row,
   output logic         fe_first,
+  output logic [15:0]  fe_slice_first,
+  output logic [15:0]  fe_slice_bank,
   output logic         fe_last,
   output logic         fe_locked,
   output logic         fe_frame_lost
@@ -64,6 +66,8 @@ module porpoise_front_end (
     .fe_word           (fe_word),
     .fe_row            (fe_row),
     .fe_first          (fe_first),
+    .fe_slice_first    (fe_slice_first),
+    .fe_slice_bank     (fe_slice_bank),
     .fe_last           (fe_last),
     .fe_locked         (fe_locked),
     .fe_frame_lost     (fe_frame_lost)

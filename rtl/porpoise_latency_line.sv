@@ -6,8 +6,8 @@ module porpoise_latency_line (
   output logic [3:0] read_enable,
   output logic [7:0] read_address,
   output logic       lane_valid,
-  output logic [1:0] lane_load,
-  output logic       lane_step,
+  output logic [31:0] lane_load,
+  output logic [15:0] lane_step,
   output logic       tag_valid,
   output logic       tag_first,
   output logic [1:0] tag_row
@@ -92,14 +92,18 @@ module porpoise_latency_line (
   end
 
   // lane term selects, one-hot by store bank, cleared by reset
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      lane_load <= '0;
-      lane_step <= 1'b0;
-    end else begin
-      lane_load[0] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && !stage_row[LANE_STAGE-1][0];
-      lane_load[1] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && stage_row[LANE_STAGE-1][0];
-      lane_step <= stage_valid[LANE_STAGE-1] && !stage_first[LANE_STAGE-1];
+  // each lane gets its own copy, kept apart in synthesis, because one register would drive about
+  // 2,200 term bits across the lane column through a long buffer chain
+  for (genvar k = 0; k < 16; k++) begin : g_lane_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_load[2*k +: 2] <= '0;
+        lane_step[k] <= 1'b0;
+      end else begin
+        lane_load[2*k] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && !stage_row[LANE_STAGE-1][0];
+        lane_load[2*k+1] <= stage_valid[LANE_STAGE-1] && stage_first[LANE_STAGE-1] && stage_row[LANE_STAGE-1][0];
+        lane_step[k] <= stage_valid[LANE_STAGE-1] && !stage_first[LANE_STAGE-1];
+      end
     end
   end
 
