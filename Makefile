@@ -1,3 +1,5 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+
+include tests/ci.mk
