@@ -6,6 +6,7 @@ import rs
 import scrambler
 from framer import Aligner, WORD_BYTES, WORDS_PER_ROW
 
+MATCH_UNITS = 4
 LATENCY = 580
 TRIG_DELAY = 8
 RESET_CYCLES = 64
@@ -225,7 +226,7 @@ class RunResult:
 
 
 class Block:
-    def __init__(self, match_units=8):
+    def __init__(self, match_units=MATCH_UNITS):
         self.match_units = match_units
         self.decode_cache = {}
         self.reset_core()

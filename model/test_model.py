@@ -306,7 +306,7 @@ def test_block_flags_whole_row():
 
 
 def sequencer(levels, last, counts=None):
-    registers = block.Registers(8)
+    registers = block.Registers(block.MATCH_UNITS)
     for level, units in enumerate(levels):
         registers.level_set[level] = sum(1 << unit for unit in units)
         registers.level_count[level] = (counts or [1] * 4)[level]
@@ -362,9 +362,9 @@ def test_control_packets():
     ])
     assert responses == [
         (0, 0x20AB0000), (1, 0x50464543),
-        (0, 0x20010001), (1, 0x02440408),
+        (0, 0x20010001), (1, 0x02440404),
         (1, 0x10020011),
-        (0, 0x20030011), (1, 0x00FF00FF),
+        (0, 0x20030011), (1, 0x00FF000F),
         (1, 0x11040000),
         (1, 0x21050006),
         (1, 0x12060011),
@@ -373,3 +373,16 @@ def test_control_packets():
         (1, 0x10090104),
         (0, 0x200A0104), (1, 0x80003FFF),
     ]
+
+
+def test_absent_match_units():
+    model = block.Block()
+    assert model.registers.config() & 0xFF == block.MATCH_UNITS == 4
+    assert model.registers.write(0x011, 0xFFFFFFFF) == block.STATUS_OK
+    assert model.registers.read(0x011, False) == (block.STATUS_OK, 0x00FF000F)
+    for unit in range(4, 12):
+        for register in range(6):
+            address = 0x100 + 8 * unit + register
+            assert model.registers.write(address, 0xFFFFFFFF) == block.STATUS_UNMAPPED
+            assert model.registers.read(address, False) == (block.STATUS_UNMAPPED, 0)
+    assert model.registers.read(0x100, False) == (block.STATUS_OK, 0)
