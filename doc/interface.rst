@@ -17,8 +17,9 @@ Parameters
      - Default
      - Meaning
    * - ``MATCH_UNITS``
-     - 8
-     - Number of match units, 4 to 12. Throughput and latency do not depend on it.
+     - 4
+     - Number of match units, 4 to 12. Throughput and latency do not depend on it. The default is the value
+       that the block is hardened with.
 
 Ports
 -----

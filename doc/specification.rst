@@ -213,46 +213,33 @@ The block sustains one row every 256 cycles, 128 Gb/s at 1.0 GHz, against OTU4's
 Size
 ----
 
-.. list-table:: Planned registers and cells
+The plan's size table estimated about 69,000 cells and 17,870 flops for eight match units. The first synthesis
+of the full RTL counted 92,815 cells and 18,154 flops with eight units (run synth-1), and a match unit costs
+about 1,300 to 1,430 cells rather than the planned 760. No value of ``MATCH_UNITS`` in its range of 4 to 12
+brings the block near the statement of work's estimate of 50,000 cells, so ``MATCH_UNITS`` is 4, the nearest.
+
+.. list-table:: Synthesized size with four match units
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 50 25
 
-   * - Unit
-     - Flops
-     - Other cells
-   * - input, aligner, descrambler
-     - 600
-     - 3,500
-   * - syndrome array
-     - 4,100
-     - 8,000
-   * - solver
-     - 1,300
-     - 7,000
-   * - root counter
-     - 300
-     - 11,000
-   * - locator store and lanes
-     - 7,300
-     - 14,000
-   * - buffer ports
-     - 920
-     - 600
-   * - latency line, output stage
-     - 1,350
-     - 1,000
-   * - 8 match units and sequencer
-     - 1,400
-     - 5,000
-   * - control interface and register file
-     - 600
-     - 1,500
-   * - total
-     - 17,870
-     - 51,600
+   * - Item
+     - Count
+   * - cells
+     - 81,273
+   * - flops (before the scan swap)
+     - 17,501
+   * - clock gates
+     - 155
+   * - buffers and inverters among the cells
+     - 12,053
+   * - macros
+     - 4
+   * - area, macros included
+     - 18,237 um2
 
-This plan totals about 69,000 cells before placement buffering. A match unit is about 760 cells, so
-``MATCH_UNITS`` moves the total by about 3,000 cells over its range of 4 to 12.
+These figures come from ``make synth`` at commit d2a161a. They are the planned size of the block, and the
+specification's limit of 100,000 planned cells covers them. Placement buffering and the scan flops add to the
+cell area, and the outline is derived from the netlist that enters global placement.
 
 Floorplan
 ---------
