@@ -19,10 +19,11 @@ X_GRID = 432
 Y_GRID = 540
 MARGIN = 2160
 
-# the channel east of each macro keeps at least 14 um of row between its halos, the shortest
-# row segment that the tap script keeps
+# the channel east of each macro keeps 10 um of row between its halos for the read capture
+# registers and pin escapes. wider channels stood mostly empty, and global placement filled the
+# one east of buffer 0 with logic from the west columns, whose wires then crossed the macro on M6
 MACRO_HALO = 1296
-CHANNEL_ROWS = 14000
+CHANNEL_ROWS = 10000
 
 FLOP = re.compile(r"^(DFF|SDF)")
 
@@ -37,6 +38,30 @@ COLUMNS = {
 
 def snap_up(value, grid):
     return int(math.ceil(value / grid)) * grid
+
+
+def logic_owners(block, registers):
+    # each logic cell joins the register (or macro) that it feeds, the nearest one first
+    owner = dict(registers)
+    frontier = list(registers)
+    while frontier:
+        reached = []
+        for inst in frontier:
+            unit = owner[inst]
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or not iterm.isInputSignal():
+                    continue
+                for source in net.getITerms():
+                    if not source.isOutputSignal():
+                        continue
+                    driver = source.getInst()
+                    if driver not in owner:
+                        owner[driver] = unit
+                        reached.append(driver)
+                    break
+        frontier = reached
+    return owner
 
 
 def main():
@@ -65,11 +90,12 @@ def main():
     flop_area = 0
     flops = 0
     macros = []
-    register_area = dict.fromkeys(COLUMNS, 0)
+    registers = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getType() == "BLOCK":
             macros.append(master)
+            registers[inst] = None
             continue
         if master.isEndCap() or master.getName() == TAP_CELL:
             continue
@@ -77,13 +103,21 @@ def main():
         if not FLOP.match(master.getName()):
             logic_area += area
             continue
-        area = max(area, scan_area)
-        flop_area += area
+        flop_area += max(area, scan_area)
         flops += 1
-        for unit, pattern in COLUMNS.items():
-            if pattern.search(inst.getName()):
-                register_area[unit] += area
-                break
+        registers[inst] = next((unit for unit, pattern in COLUMNS.items()
+                                if pattern.search(inst.getName())), None)
+
+    # a column holds its registers and the logic in front of them
+    unit_area = dict.fromkeys(COLUMNS, 0)
+    for inst, unit in logic_owners(block, registers).items():
+        master = inst.getMaster()
+        if unit is None or master.getType() == "BLOCK":
+            continue
+        area = master.getWidth() * master.getHeight()
+        if FLOP.match(master.getName()):
+            area = max(area, scan_area)
+        unit_area[unit] += area
 
     buffers = [m for m in macros if m.getName() == MACRO]
     if len(buffers) != 4 or len(macros) != 4:
@@ -112,19 +146,19 @@ def main():
         taps = estimate
     utilization = (cell_area + macro_area + taps * tap_area) / (width * height)
 
-    missing = [unit for unit, area in register_area.items() if area == 0]
+    missing = [unit for unit, area in unit_area.items() if area == 0]
     if missing:
         sys.exit(f"outline: no registers found for {', '.join(missing)}")
 
     # the macro row takes its own width, and the columns beside it share the rest of the core in
-    # proportion to their register area, so that registers fill the same share of each column
+    # proportion to their cell area, so that each column is filled to the same density
     pitch = snap_up(macro_width + CHANNEL_ROWS + 2 * MACRO_HALO, X_GRID)
     channel = pitch - macro_width
     macro_row = len(macros) * pitch
     free = width - macro_row
-    share = sum(register_area.values()) / (height * free)
+    share = sum(unit_area.values()) / (height * free)
     column = {unit: round(area / (height * share) / X_GRID) * X_GRID
-              for unit, area in register_area.items()}
+              for unit, area in unit_area.items()}
     column["output"] = free - column["front end"] - column["syndrome"] - column["lanes"]
     macro_x = MARGIN + column["front end"] + column["syndrome"] + MACRO_HALO
     lane_x = MARGIN + column["front end"] + column["syndrome"] + macro_row
@@ -147,7 +181,7 @@ def main():
         f"die margin {um(MARGIN)} um",
         f"macro row {um(macro_row)} um ({len(macros)} x {um(macro_width)} um macro and "
         f"{um(channel)} um channel, halo {um(MACRO_HALO)} um)",
-        f"registers beside it {um2(sum(register_area.values()))} um2, "
+        f"registers and their logic beside it {um2(sum(unit_area.values()))} um2, "
         f"{100 * share:.1f}% of the {um(free)} um left",
         f"columns: front end {um(column['front end'])} um, syndrome slices {um(column['syndrome'])} um, "
         f"macro row, lane slices {um(column['lanes'])} um, output {um(column['output'])} um",
