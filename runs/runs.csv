@@ -2,3 +2,8 @@ run,commit or state,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,no
 synth-1,a23f271 + unit RTL of 01:10 (MATCH_UNITS 8),synthesis,,,,,,19398,"92,815 cells, 18,154 flops, 179 clock gates, 4 macros; sets MATCH_UNITS to 4"
 place-1,86559de (MATCH_UNITS 8),detailed placement,-56.4,-11394,-17.4,,,21035,"func at the slow corner, ideal clocks; worst paths fe_first and fe_row[0] fan-out and solver read selects"
 grt-1,86559de (MATCH_UNITS 8),global route (trial),,,,14172,,,"before the clock tree; M4 8,071, M6 3,258, M2 2,119, around row buffer 0"
+cts_trial,placement before the per-slice row controls (ff4bdb0 not yet in),cts,-130.2,-25641,-64.3,,,20925,"test_mode free in the repair; 12594 hold buffers; see cts_trial.rst"
+fp-congestion-1 A,ff4bdb0 + old columns,global route (5 iterations),-70.7,-268698,,21577,,,"flow view with scan_en free; 79% of overflow over row buffer 0"
+fp-congestion-1 C,43bc633,global route (5 iterations),-68.6,-248383,,2359,,,"flow view with scan_en free; columns sized by registers and logic"
+place-1b,43bc633,detailed placement,-78.3,-2644,-16.7,,,,"func view; repair still timed scan_en at the core period"
+place-2,fc11c86,detailed placement,0.0,0.0,-17.7,,,20200,"func at the slow corner, ideal clocks, placement parasitics; worst paths solver and root counter"
