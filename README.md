@@ -1,0 +1,81 @@
+# Porpoise-FEC
+
+Porpoise-FEC is the OTU4 receive FEC decoder and trigger datapath of one 100G port of a transport analyzer
+ASIC. It finds the OTU4 frame in a 128-bit word stream, descrambles it, corrects the sixteen interleaved
+RS(255,239) codewords of every row with a reformulated inversionless Berlekamp-Massey solver and sixteen Chien
+and Forney lanes, tags each word with its row, column and multiframe, and fires a trigger on a programmed
+sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
+as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
+
+![Placed porpoise_fec: syndrome slices west, row buffers flush south with pins east, lane slices east](doc/layout.png)
+
+The picture is the placed block of run place-2 (commit fc11c86), drawn by `flow/placement_picture.py`. The
+block is not routed or signed off yet.
+
+## Targets and results
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | WNS 0.0 ps, TNS 0.0 ps after placement (ideal clocks, estimated wires) | place-2, fc11c86 |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | not measured after a clock tree (-17.7 ps with ideal clocks before it) | place-2 |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | CI bench, d2a161a |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | CI bench, d2a161a |
+| starting utilization | 54% | 53.96% at the floorplan | floorplan check, 43bc633 |
+| outline | about twice as wide as tall | core 278.2 x 139.9 um (1.99 : 1) | floorplan check, 43bc633 |
+| routing layers | M1 to M7 signals, M8 and M9 power | held by the flow settings and the floorplan check | CI |
+| static IR drop | 3% per rail, 2 mW per macro | estimate 2.64% VDD, 2.61% VSS (placement parasitics, default activity); sign-off not run | fp-congestion-1 C |
+| SLVT share | at most 28% of cells | 0.6% after placement (synthesis bars SLVT) | place-1 |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place after placement; not routed yet | CI floorplan check |
+| planned size | 100,000 cells | 81,273 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4 | synth, d2a161a |
+| RTL tests | bench, 90% coverage, mutants | 12 of 12 runs pass; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | CI, d2a161a |
+
+The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made on a routed layout. The open
+items are listed in `signoff/pending` and below.
+
+## Build and test
+
+The project needs these tools, all installed on the build machine:
+
+- `signoff`, the sign-off command that judges the design (`signoff help` describes it);
+- OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD and Yosys with `read_slang`;
+- Verilator 5 and Icarus Verilog 13;
+- KLayout with its Python module;
+- Python 3.11 with pytest (installed by `.ci/run`).
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's own tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through global placement with `check_unconstrained` and the floorplan check, and `signoff run --early`
+on the placed database. It takes about 17 minutes on 15 cores.
+
+Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`. Each stage saves its database
+under `build/porpoise_fec` and reruns only when the content of its inputs changes.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `porpoise_fec` |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model and the vector generator |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` |
+| `tests/xcheck/` | four-state reset check in Icarus |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration, stage hooks, scan, floorplan, power grid and slice placement scripts |
+| `signoff/` | sign-off configuration, the specification's limits (a locked copy) and the pending list |
+| `doc/` | specification, interface, integration notes and the design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Open items
+
+- Clock tree, routing, GDS and the full sign-off run in both modes are not done. Hold, port skew, IR drop,
+  DRC, LVS and the bit-sliced placement after routing are therefore not measured.
+- Global routing of the placed design still overflows around row buffer 0 (2,359 with five congestion
+  iterations in run fp-congestion-1 C).
+- The scan chains are not yet stitched in the committed flow. Every flop is a scan flop, and the chain ports
+  are tied in the RTL.
+- Two mutants survive the standard draw: a clock gate of a match unit's MFAS setting with its clock inverted,
+  which moves a setting write by half a cycle (an order that the specification leaves free), and a root-counter
+  step compare that differs only around reset.
