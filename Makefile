@@ -3,3 +3,4 @@
 include flow/flow.mk
 
 include tests/ci.mk
+include tests/checks.mk

@@ -1,5 +1,12 @@
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export PORPOISE_SDC = constraints/porpoise_fec.sdc
+
+# BUFx12 throughout keeps the insertion delay down on a block of this size
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+
+# timing is repaired in POST_CTS_TCL, once the constraints count from the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # hold is repaired 20 ps past zero to cover the step from estimated to extracted parasitics
 export HOLD_SLACK_MARGIN = 20

@@ -25,9 +25,9 @@ flow_files = $(shell find $(1) -type f -not -name '*.pyc' 2>/dev/null)
 
 SETTINGS = $(SYNTH_DONT_USE) $(filter-out NUM_CORES=% FLOW_VARIANT=%,$(MAKEOVERRIDES))
 SYNTH_KEY := $(call stage_key,$(SETTINGS),$(wildcard rtl/*.sv) constraints/porpoise_fec.sdc flow/config.mk flow/synth.mk)
-FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/floorplan.mk $(call flow_files,flow/floorplan flow/scan))
-GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl)
-PLACE_KEY := $(call stage_key,$(GLOBAL_PLACE_KEY),flow/repair_setup.tcl)
+FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/floorplan.mk $(call flow_files,flow/floorplan) flow/scan/replace_flops.tcl)
+GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl flow/channel_blockages.tcl)
+PLACE_KEY := $(call stage_key,$(GLOBAL_PLACE_KEY),flow/repair_setup.tcl flow/test_inputs.tcl)
 
 .PHONY: synth floorplan global_place place check_unconstrained check_floorplan
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
@@ -54,8 +54,62 @@ $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KE
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 	rm -f $(STAMPS)/place-*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	touch $@
+
+# the stages after placement take their settings from route.mk, which includes config.mk
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
+GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
+ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY),)
+FINISH_KEY := $(call stage_key,$(ROUTE_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
+
+.PHONY: scan cts global_route route finish
+scan: $(STAMPS)/scan-$(SCAN_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+finish: $(STAMPS)/finish-$(FINISH_KEY)
+
+# the clock tree reads 3_place.odb, which is the stitched database from here on
+$(STAMPS)/scan-$(SCAN_KEY): | $(STAMPS)/place-$(PLACE_KEY)
+	rm -f $(STAMPS)/scan-* $(STAMPS)/cts-* $(STAMPS)/*route-* $(STAMPS)/finish-*
+	$(LAYOUT) run RUN_SCRIPT=flow/scan/stitch.tcl RUN_LOG_NAME_STEM=3_6_scan
+	cp $(RESULTS)/3_6_scan.odb $(RESULTS)/3_place.odb
+	touch $@
+
+$(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/scan-$(SCAN_KEY)
+	rm -f $(STAMPS)/cts-* $(STAMPS)/*route-* $(STAMPS)/finish-*
+	$(LAYOUT) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
+	rm -f $(STAMPS)/*route-* $(STAMPS)/finish-*
+	$(LAYOUT) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/finish-*
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# supply entry points for sign-off, on the grid of the floorplan
+.PHONY: power_sources layout_picture
+power_sources: floorplan
+	openroad -python -exit -no_splash flow/floorplan/power_sources.py $(RESULTS)/2_floorplan.odb signoff/porpoise_fec.power.toml
+
+# picture of the routed block for the documents
+layout_picture: finish
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd out=doc/layout.png -r flow/layout_picture.py
 
 # a database named on the command line is checked as it is
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb

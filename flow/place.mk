@@ -1,4 +1,5 @@
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/floorplan/slices.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/channel_blockages.tcl
 export PLACE_DENSITY = 0.62
 
 # timing-driven placement first strips the synthesis buffers, and its virtual repair of the nets
