@@ -246,8 +246,10 @@ Floorplan
 
 The core is a rectangle twice as wide (west to east) as tall, sized for 54% utilization of standard cells,
 taps and macros over the core area of the netlist that enters global placement, with every flop counted as a
-scan flop. The outline is set from the first synthesis and fixed at RTL freeze. Data flows from west to
-east.
+scan flop. The outline is set from the synthesized netlist and fixed at RTL freeze. For the netlist of commit
+fc11c86 (17,501 flops counted at SDFHx1, 7,630 um2 of logic, 5,618 um2 of macros and about 5,470 taps) it is a
+core of 270.432 by 135.540 um at 53.98% in a die of 274.752 by 139.860 um. RTL freeze has not been declared,
+so the outline still follows the netlist. Data flows from west to east.
 
 .. code-block:: text
 

@@ -17,11 +17,13 @@ block is not routed or signed off yet.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | WNS 0.0 ps, TNS 0.0 ps after placement (ideal clocks, estimated wires) | place-2, fc11c86 |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | not measured after a clock tree (-17.7 ps with ideal clocks before it) | place-2 |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | -83.9 ps (worst corner) after the clock tree and hold repair (13,920 hold buffers), estimated wires | run 2 |
+| setup after the clock tree | as for the core clock | WNS 0.0 ps with the propagated tree, estimated wires | run 2 |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 after the clock tree | run 2 |
 | latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | CI bench, d2a161a |
 | throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | CI bench, d2a161a |
-| starting utilization | 54% | 53.96% at the floorplan | floorplan check, 43bc633 |
-| outline | about twice as wide as tall | core 278.2 x 139.9 um (1.99 : 1) | floorplan check, 43bc633 |
+| starting utilization | 54% | 53.98% at the floorplan | outline.py and floorplan check, fc11c86 |
+| outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | outline.py, fc11c86 |
 | routing layers | M1 to M7 signals, M8 and M9 power | held by the flow settings and the floorplan check | CI |
 | static IR drop | 3% per rail, 2 mW per macro | estimate 2.64% VDD, 2.61% VSS (placement parasitics, default activity); sign-off not run | fp-congestion-1 C |
 | SLVT share | at most 28% of cells | 0.6% after placement (synthesis bars SLVT) | place-1 |
@@ -29,8 +31,8 @@ block is not routed or signed off yet.
 | planned size | 100,000 cells | 81,273 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4 | synth, d2a161a |
 | RTL tests | bench, 90% coverage, mutants | 12 of 12 runs pass; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | CI, d2a161a |
 
-The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made on a routed layout. The open
-items are listed in `signoff/pending` and below.
+The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made, because detailed routing has
+not finished. The open items are listed in `signoff/pending` and below.
 
 ## Build and test
 
@@ -50,8 +52,10 @@ It runs the model's own tests, the four-state reset check, `signoff run --only l
 the flow through global placement with `check_unconstrained` and the floorplan check, and `signoff run --early`
 on the placed database. It takes about 17 minutes on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`. Each stage saves its database
-under `build/porpoise_fec` and reruns only when the content of its inputs changes.
+Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
+`make global_route`, `make route` and `make finish` (GDS). Each stage saves its database under
+`build/porpoise_fec` and reruns only when the content of its inputs changes. The stages after placement have
+run through global routing so far.
 
 ## Repository
 
@@ -70,12 +74,13 @@ under `build/porpoise_fec` and reruns only when the content of its inputs change
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run in both modes are not done. Hold, port skew, IR drop,
-  DRC, LVS and the bit-sliced placement after routing are therefore not measured.
-- Global routing of the placed design still overflows around row buffer 0 (2,359 with five congestion
-  iterations in run fp-congestion-1 C).
-- The scan chains are not yet stitched in the committed flow. Every flop is a scan flop, and the chain ports
-  are tied in the RTL.
+- Detailed routing, the GDS and the full sign-off run in both modes are not done. Run 2 reached global routing
+  with no overflow after the clock tree. Port skew, IR drop, DRC, LVS and the bit-sliced placement after
+  routing are therefore not measured, and the project's own layout and scan checks (`make check-slices`,
+  `check-clock`, `check-vt`, `check-scan`) have not run on a routed database.
+- Hold after the clock tree misses by 83.9 ps (worst over both corners) in run 2, with 13,920 hold buffers inserted
+  and the repair stopping short of its margin (RSZ-0064).
+- The static IR drop is known only as an estimate (2.64% VDD, 2.61% VSS in run fp-congestion-1 C).
 - Two mutants survive the standard draw: a clock gate of a match unit's MFAS setting with its clock inverted,
   which moves a setting write by half a cycle (an order that the specification leaves free), and a root-counter
   step compare that differs only around reset.
