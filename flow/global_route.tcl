@@ -2,3 +2,7 @@
 # between the west columns and the channels cross, so it keeps more of its tracks for global
 # routing than the platform's 0.25
 set_global_routing_layer_adjustment M6 0.10
+
+# Hold was repaired after the tree. Its incremental repair on global routes took about a second an
+# endpoint over 4,743 endpoints, so this stage repairs slew and setup only.
+set ::env(HOLD_SLACK_MARGIN) -1000

@@ -75,7 +75,8 @@ run through global routing so far.
 ## Open items
 
 - Detailed routing, the GDS and the full sign-off run in both modes are not done. Run 2 reached global routing
-  with no overflow after the clock tree. Port skew, IR drop, DRC, LVS and the bit-sliced placement after
+  with no overflow after the clock tree, and its detailed routing left 47,326 violations after the first pass,
+  92% of them on M2 to M4, and was stopped in the second. Port skew, IR drop, DRC, LVS and the bit-sliced placement after
   routing are therefore not measured, and the project's own layout and scan checks (`make check-slices`,
   `check-clock`, `check-vt`, `check-scan`) have not run on a routed database.
 - Hold after the clock tree misses by 83.9 ps (worst over both corners) in run 2, with 13,920 hold buffers inserted
