@@ -77,8 +77,11 @@ run through global routing so far.
 - Detailed routing, the GDS and the full sign-off run in both modes are not done. Run 2 reached global routing
   with no overflow after the clock tree, and its detailed routing left 47,326 violations after the first pass,
   92% of them on M2 to M4, and was stopped in the second. Port skew, IR drop, DRC, LVS and the bit-sliced placement after
-  routing are therefore not measured, and the project's own layout and scan checks (`make check-slices`,
-  `check-clock`, `check-vt`, `check-scan`) have not run on a routed database.
+  routing are therefore not measured. The project's own layout and scan checks passed on run 2's globally
+  routed database and a netlist written from it (slices in place, SLVT 0.94%, 9 chains shifted at their
+  expected inversion), but not on a detail-routed one.
+- The core clock tree spreads 349 to 626 ps at the slow corner (skew 277 ps) on run 2 after global routing,
+  which is the main cause of the hold misses below.
 - Hold after the clock tree misses by 83.9 ps (worst over both corners) in run 2, with 13,920 hold buffers inserted
   and the repair stopping short of its margin (RSZ-0064).
 - The static IR drop is known only as an estimate (2.64% VDD, 2.61% VSS in run fp-congestion-1 C).
