@@ -246,10 +246,22 @@ Floorplan
 
 The core is a rectangle twice as wide (west to east) as tall, sized for 54% utilization of standard cells,
 taps and macros over the core area of the netlist that enters global placement, with every flop counted as a
-scan flop. The outline is set from the synthesized netlist and fixed at RTL freeze. For the netlist of commit
-fc11c86 (17,501 flops counted at SDFHx1, 7,630 um2 of logic, 5,618 um2 of macros and about 5,470 taps) it is a
-core of 270.432 by 135.540 um at 53.98% in a die of 274.752 by 139.860 um. RTL freeze has not been declared,
-so the outline still follows the netlist. Data flows from west to east.
+scan flop. The outline was set from the synthesized netlist and is fixed at RTL freeze (RTL of commit
+ff4bdb0), from 17,501 flops counted at SDFHx1, 7,630 um2 of logic, 5,618 um2 of macros and about 5,470 taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen outline
+     - Size
+   * - die
+     - 274.752 x 139.860 um, 38,426.8 um2
+   * - core
+     - 270.432 x 135.540 um, 36,654.4 um2, at 53.98% starting utilization
+
+The outline joins the specification's limits as a goal. ``flow/floorplan/outline.py`` still derives it from
+the netlist, and gives these figures for the frozen RTL. Data flows from west to east.
 
 .. code-block:: text
 

@@ -8,5 +8,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # timing is repaired in POST_CTS_TCL, once the constraints count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# hold is repaired 20 ps past zero to cover the step from estimated to extracted parasitics
-export HOLD_SLACK_MARGIN = 20
+# hold is repaired 10 ps past zero to cover the step from estimated to extracted parasitics; with
+# the chains reordered by leaf, a shift path between flops of one leaf has about 16 ps of its own,
+# and a 20 ps margin had put a buffer on nearly every one of them
+export HOLD_SLACK_MARGIN = 10

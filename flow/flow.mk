@@ -62,9 +62,12 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
-CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
-ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY),)
+# detailed routing stops after 30 passes, so that a run that does not converge still ends with its
+# markers written for the record
+ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=30
+ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 FINISH_KEY := $(call stage_key,$(ROUTE_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
 .PHONY: scan cts global_route route finish
@@ -93,7 +96,7 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
-	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)

@@ -53,6 +53,9 @@ read_sdc $::env(PORPOISE_SDC)
 source flow/test_inputs.tcl
 
 estimate_parasitics -placement
+source flow/scan/reorder.tcl
+
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

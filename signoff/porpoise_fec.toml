@@ -17,7 +17,7 @@ sdc = ["constraints/porpoise_fec.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/porpoise_fec.sdc"]
+sdc = ["constraints/porpoise_fec.sdc", "constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

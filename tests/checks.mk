@@ -28,3 +28,20 @@ check-vt:
 
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/shift $(SCAN_NETLIST) $(SCAN_CHAINS) $(WORK_HOME)/scan
+
+# the whole sign-off and the project's own checks on the final layout; each step runs even when an
+# earlier one fails, and the target fails if any did
+SIGNOFF_OUT ?= build/signoff/full
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = xcheck check-slices check-utilization check-clock check-vt check-scan
+
+.PHONY: signoff
+signoff: finish layout_picture
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
