@@ -23,7 +23,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 stage_key = $(shell (echo '$(1)'; sha256sum $(sort $(2)) /dev/null) | sha256sum | cut -c1-16)
 flow_files = $(shell find $(1) -type f -not -name '*.pyc' 2>/dev/null)
 
-SETTINGS = $(SYNTH_DONT_USE) $(filter-out NUM_CORES=% FLOW_VARIANT=%,$(MAKEOVERRIDES))
+# of the command line's variables only the RTL parameter enters the keys, so that a check's or
+# sign-off's settings never restart the flow
+SETTINGS = $(SYNTH_DONT_USE) $(filter MATCH_UNITS=%,$(MAKEOVERRIDES))
 SYNTH_KEY := $(call stage_key,$(SETTINGS),$(wildcard rtl/*.sv) constraints/porpoise_fec.sdc flow/config.mk flow/synth.mk)
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/floorplan.mk $(call flow_files,flow/floorplan) flow/scan/replace_flops.tcl)
 GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl flow/channel_blockages.tcl)
@@ -65,8 +67,8 @@ SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow
 CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
 # detailed routing stops after 30 passes, so that a run that does not converge still ends with its
-# markers written for the record
-ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=30
+# markers written for the record; a shorter run sets ROUTE_SETTINGS in the environment
+ROUTE_SETTINGS ?= DETAILED_ROUTE_END_ITERATION=30
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 FINISH_KEY := $(call stage_key,$(ROUTE_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
