@@ -17,9 +17,10 @@ block is not routed or signed off yet.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | WNS 0.0 ps, TNS 0.0 ps after placement (ideal clocks, estimated wires) | place-2, fc11c86 |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | -83.9 ps (worst corner) after the clock tree and hold repair (13,920 hold buffers), estimated wires | run 2 |
-| setup after the clock tree | as for the core clock | WNS 0.0 ps with the propagated tree, estimated wires | run 2 |
-| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 after the clock tree | run 2 |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +9.9 ps after the clock tree (3,954 hold buffers, estimated wires); -55.7 ps at FF on global-route parasitics, not repaired | run 3 |
+| setup after the clock tree | as for the core clock | WNS 0.0 ps after the tree; -12.2 ps (dec_data output) on global-route parasitics | run 3 |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 after the clock tree | run 3 |
+| detailed routing | no DRC marker | 11,010 markers after three passes (stopped) | run 3 |
 | latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | CI bench, d2a161a |
 | throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | CI bench, d2a161a |
 | starting utilization | 54% | 53.98% at the floorplan | outline.py and floorplan check, fc11c86 |
@@ -31,8 +32,8 @@ block is not routed or signed off yet.
 | planned size | 100,000 cells | 81,273 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4 | synth, d2a161a |
 | RTL tests | bench, 90% coverage, mutants | 12 of 12 runs pass; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | CI, d2a161a |
 
-The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made, because detailed routing has
-not finished. The open items are listed in `signoff/pending` and below.
+The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made, because the routed block has
+not reached GDS. The open items are listed in `signoff/pending` and below.
 
 ## Build and test
 
@@ -55,7 +56,9 @@ on the placed database. It takes about 17 minutes on 15 cores.
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
 `make global_route`, `make route` and `make finish` (GDS). Each stage saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes. The stages after placement have
-run through global routing so far.
+run through detailed routing so far (three passes in run 3). `make signoff` builds the GDS, runs the whole
+sign-off and then the project's own checks (four-state reset, slices, utilization, clock, SLVT share and
+scan shift), and fails if any step fails.
 
 ## Repository
 
@@ -74,17 +77,26 @@ run through global routing so far.
 
 ## Open items
 
-- Detailed routing, the GDS and the full sign-off run in both modes are not done. Run 2 reached global routing
-  with no overflow after the clock tree, and its detailed routing left 47,326 violations after the first pass,
-  92% of them on M2 to M4, and was stopped in the second. Port skew, IR drop, DRC, LVS and the bit-sliced placement after
-  routing are therefore not measured. The project's own layout and scan checks passed on run 2's globally
-  routed database and a netlist written from it (slices in place, SLVT 0.94%, 9 chains shifted at their
-  expected inversion), but not on a detail-routed one.
-- The core clock tree spreads 349 to 626 ps at the slow corner (skew 277 ps) on run 2 after global routing,
-  which is the main cause of the hold misses below.
-- Hold after the clock tree misses by 83.9 ps (worst over both corners) in run 2, with 13,920 hold buffers inserted
-  and the repair stopping short of its margin (RSZ-0064).
+The figures below come from run 3 (runs/run3_route.rst) unless another run is named. `make signoff` runs the
+whole sign-off (`signoff run signoff/porpoise_fec.toml`) and the project's own checks on the final layout, but it
+has not completed yet.
+
+- Detailed routing is not clean. Run 3 stopped the router after three passes with 11,010 DRC markers, most of
+  them on M2 to M4, so that a routed database would exist in the time given. A full router run, the GDS and
+  the whole sign-off run in both modes are still to be made.
+- Hold misses by 55.7 ps at the fast corner (TNS -7,216 ps) and setup by 12.2 ps at the slow corner on
+  global-route parasitics. The global-route stage repairs no hold, and a repair stage on the routed block
+  stopped with GRT-0703 on its first buffer, so it is not part of the flow yet.
+- Reordering the scan chains by clock leaf after the tree cut the hold buffers from 13,920 (run 2) to 3,954.
+  The reordered chains have not been shifted in simulation yet.
+- The core clock tree spread 349 to 626 ps at the slow corner (skew 277 ps) in run 2, with gated branches
+  ahead of the ungated ones. It is unchanged in run 3.
 - The static IR drop is known only as an estimate (2.64% VDD, 2.61% VSS in run fp-congestion-1 C).
-- Two mutants survive the standard draw: a clock gate of a match unit's MFAS setting with its clock inverted,
-  which moves a setting write by half a cycle (an order that the specification leaves free), and a root-counter
-  step compare that differs only around reset.
+- Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
+  inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
+  free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
+  count is cleared before it is read. A k-induction proof (SBY, in a scratch model of the root counter, not
+  in the repository) found no output difference under an added invariant. No test was added for either.
+
+RTL freeze is declared at commit ff4bdb0, the last RTL change. The frozen outline is given in the
+specification (Floorplan). From here on an RTL change needs a reason from a report, a review or a failing test.
