@@ -58,9 +58,20 @@ in the environment, which stops after three passes (0 to 2) without the post-rou
    pass 2  11,010   (M3 metal spacing 2,808, M2 eolKeepOut 1,632, M4 eolKeepOut 1,194, shorts 1,891)
    elapsed 1 h 29 min, peak 44.2 GB, wire length 1,165,483 um
 
-The routed database 5_route.odb exists, with 11,010 DRC markers. The fill, final report, GDS and sign-off
-run were started after it, but had not ended when this record was written, so no figure here comes from
-extracted parasitics.
+Fill, final report and GDS
+--------------------------
+
+``make finish`` then wrote 6_final.odb and 6_final.gds (171 MB) from that database. The flow's final
+report extracted the routed wires, the 11,010 markers' shorts included, and read the SPEF at each corner
+(reports 6_corners.rpt)::
+
+   corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
+   slow -117.5 -16138.5 -46.4 -639.3
+   fast 198.0 0.0 -61.2 -6636.8
+
+The flow's own grid analysis, with its default sources on the top straps rather than the bumps, gave a
+worst drop of 18.1 mV on VDD and 18.4 mV on VSS. The whole sign-off run was started on this GDS at the
+end of the session, and its result is not part of this record.
 
 A repair stage on the routed block was tried on a copy of the global-route database. repair_timing after
 ``global_route -start_incremental`` stopped with GRT-0703 when it inserted the first buffer, so the stage

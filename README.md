@@ -7,10 +7,10 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Placed porpoise_fec: syndrome slices west, row buffers flush south with pins east, lane slices east](doc/layout.png)
+![Routed porpoise_fec from run 3's GDS: row buffers flush south, logic around them](doc/layout.png)
 
-The picture is the placed block of run place-2 (commit fc11c86), drawn by `flow/placement_picture.py`. The
-block is not routed or signed off yet.
+The picture is drawn by `flow/layout_picture.py` from the GDS of run 3 (commit 5932e3e), whose detailed
+routing was stopped after three passes with 11,010 DRC markers. The block is not signed off.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ block is not routed or signed off yet.
 | hold | >= 0 at SS and FF, 8 ps uncertainty | +9.9 ps after the clock tree (3,954 hold buffers, estimated wires); -55.7 ps at FF on global-route parasitics, not repaired | run 3 |
 | setup after the clock tree | as for the core clock | WNS 0.0 ps after the tree; -12.2 ps (dec_data output) on global-route parasitics | run 3 |
 | global routing | no overflow before detailed routing | 0 overflow on M2 to M7 after the clock tree | run 3 |
-| detailed routing | no DRC marker | 11,010 markers after three passes (stopped) | run 3 |
+| detailed routing | no DRC marker | 11,010 markers after three passes (stopped); GDS written from it | run 3 |
 | latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | CI bench, d2a161a |
 | throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | CI bench, d2a161a |
 | starting utilization | 54% | 53.98% at the floorplan | outline.py and floorplan check, fc11c86 |
@@ -84,8 +84,8 @@ has not completed yet.
 - Detailed routing is not clean. Run 3 stopped the router after three passes with 11,010 DRC markers, most of
   them on M2 to M4, so that a routed database would exist in the time given. A full router run, the GDS and
   the whole sign-off run in both modes are still to be made.
-- Hold misses by 55.7 ps at the fast corner (TNS -7,216 ps) and setup by 12.2 ps at the slow corner on
-  global-route parasitics. The global-route stage repairs no hold, and a repair stage on the routed block
+- On run 3's extracted routed wires (the flow's final report, shorts included) hold misses by 61.2 ps at FF
+  (TNS -6,637 ps) and setup by 117.5 ps at SS (TNS -16,139 ps). The global-route stage repairs no hold, and a repair stage on the routed block
   stopped with GRT-0703 on its first buffer, so it is not part of the flow yet.
 - Reordering the scan chains by clock leaf after the tree cut the hold buffers from 13,920 (run 2) to 3,954.
   The reordered chains have not been shifted in simulation yet.
