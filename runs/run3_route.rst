@@ -70,9 +70,32 @@ report extracted the routed wires, the 11,010 markers' shorts included, and read
    fast 198.0 0.0 -61.2 -6636.8
 
 The flow's own grid analysis, with its default sources on the top straps rather than the bumps, gave a
-worst drop of 18.1 mV on VDD and 18.4 mV on VSS. The whole sign-off run was started on this GDS at the
-end of the session, and its result is not part of this record.
+worst drop of 18.1 mV on VDD and 18.4 mV on VSS. The sign-off run below was started on this GDS.
 
 A repair stage on the routed block was tried on a copy of the global-route database. repair_timing after
 ``global_route -start_incremental`` stopped with GRT-0703 when it inserted the first buffer, so the stage
 is not part of the flow yet.
+
+
+Whole sign-off run (started, not finished)
+------------------------------------------
+
+``signoff run signoff/porpoise_fec.toml -j 7 --out build/signoff/run3`` was started on this GDS. By the
+end of the session 26 checks had ended. The rest (mutants, rtl, routing, drc, goals, record and others)
+had not, so this is no verdict.
+
+- Passed: lock, design, bench, coverage, gatesim (24 of 24 on both netlists), size, equiv (scan_en = 0),
+  structure, crossings, placement, macros, grid, parasitics, corners, power, ir, exceptions, constrained
+  and sdc. The static drop at the 44 VDD and 40 VSS bump points was 0.70% on VDD (4.41 mV).
+- lvs failed with 577 shorts, VDD to VSS among them, which come from the router's unresolved markers.
+- slack failed:
+  - setup at SS was -117.5 ps (solver read select to theta_hold), with 450 of 35,709 endpoints missing;
+  - dec_data output setup was -11.2 ps;
+  - hold was -46.4 ps at SS, -56.5 ps at TT and -61.2 ps at FF (507 endpoints at FF), mostly into
+    early_write_address of the buffer ports.
+- electrical failed: at SS, 1,207 pins exceed the 320 ps slew limit (worst 712 ps), and one pin is 0.01 fF
+  over its capacitance limit at FF.
+- clocks failed:
+  - core_clk port skew is 79.1 ps at SS against 50 ps, on 55 of 326 port registers (line_data registers
+    clocked late);
+  - clock slew at TT is 88.8 ps against 60 ps, at 8 of 17,501 pins.

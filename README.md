@@ -91,7 +91,9 @@ has not completed yet.
   The reordered chains have not been shifted in simulation yet.
 - The core clock tree spread 349 to 626 ps at the slow corner (skew 277 ps) in run 2, with gated branches
   ahead of the ungated ones. It is unchanged in run 3.
-- The static IR drop is known only as an estimate (2.64% VDD, 2.61% VSS in run fp-congestion-1 C).
+- The whole sign-off run was started on run 3's GDS but did not finish. Of the checks that ended, lvs
+  (577 shorts from the router's markers), slack, electrical (slew) and clocks (core_clk port skew 79.1 ps
+  against 50 ps) failed. The other 19, including gatesim, equiv, crossings and ir (0.70% on VDD), passed.
 - Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
   inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
   free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
