@@ -77,25 +77,69 @@ A repair stage on the routed block was tried on a copy of the global-route datab
 is not part of the flow yet.
 
 
-Whole sign-off run (started, not finished)
-------------------------------------------
+Whole sign-off run
+------------------
 
-``signoff run signoff/porpoise_fec.toml -j 7 --out build/signoff/run3`` was started on this GDS. By the
-end of the session 26 checks had ended. The rest (mutants, rtl, routing, drc, goals, record and others)
-had not, so this is no verdict.
+A first whole run (``-j 7 --out build/signoff/run3``) did not end before its session stopped. A second,
+``signoff run signoff/porpoise_fec.toml --record -j 6 --out build/signoff/full3``, ran on the same GDS to its
+verdict in 40 minutes:
 
-- Passed: lock, design, bench, coverage, gatesim (24 of 24 on both netlists), size, equiv (scan_en = 0),
-  structure, crossings, placement, macros, grid, parasitics, corners, power, ir, exceptions, constrained
-  and sdc. The static drop at the 44 VDD and 40 VSS bump points was 0.70% on VDD (4.41 mV).
-- lvs failed with 577 shorts, VDD to VSS among them, which come from the router's unresolved markers.
-- slack failed:
-  - setup at SS was -117.5 ps (solver read select to theta_hold), with 450 of 35,709 endpoints missing;
-  - dec_data output setup was -11.2 ps;
-  - hold was -46.4 ps at SS, -56.5 ps at TT and -61.2 ps at FF (507 endpoints at FF), mostly into
-    early_write_address of the buffer ports.
-- electrical failed: at SS, 1,207 pins exceed the 320 ps slew limit (worst 712 ps), and one pin is 0.01 fF
-  over its capacitance limit at FF.
-- clocks failed:
-  - core_clk port skew is 79.1 ps at SS against 50 ps, on 55 of 326 port registers (line_data registers
-    clocked late);
-  - clock slew at TT is 88.8 ps against 60 ps, at 8 of 17,501 pins.
+   SIGNOFF FAIL porpoise_fec (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict was FAIL rather than OPEN because the failing checks had no row of their own in the pending list
+then; they have since. ``--record`` wrote the run's figures to ``runs/signoff.csv``.
+
+=============  ======  ==========================================================================================
+check          result  figures (report.json of build/signoff/full3)
+=============  ======  ==========================================================================================
+lock           pass    the locked limits are unchanged
+design         pass    14 of 14 items
+bench          pass    16 of 16 items; 256 cycles a row, latency 580 cycles
+coverage       pass    3 of 3 items
+mutants        pass    28 of 30 caught (93.3%, at least 85%); control 20 of 20
+rtl            pass    7 of 7 items
+gatesim        pass    24 of 24 (synthesized and final netlists, four tests, four seeds each)
+equiv          pass    6 of 6 items
+size           pass    2 of 2 items
+structure      pass    6 of 6 items
+placement      pass    4 of 4 items
+macros         pass    7 of 7 items
+grid           pass    7 of 7 items
+crossings      pass    8 of 8 items
+exceptions     pass    3 of 3 items
+constrained    pass    19 of 19 items
+sdc            pass    23 of 23 items
+parasitics     pass    3 of 3 items
+corners        pass    11 of 11 items
+power          pass    56.4 mW at SS on the workload (clock 10.3 mW, row buffers 19.3 mW, leakage 1.4 mW)
+ir             pass    0.70% on VDD (4.41 mV), 0.72% on VSS (4.53 mV) at the bump points, limit 3%
+goals          pass    2 of 2 items
+routing        fail    10,269 router markers on the database (see below); 0 opens of 91,548 signal nets
+drc            fail    878 markers from the kit's deck (258 rules run); GDS and database agree
+lvs            fail    577 shorts, VDD to VSS among them
+slack          fail    setup -117.5 ps at SS; hold -46.4 / -56.5 / -61.2 ps at SS / TT / FF
+clocks         fail    core_clk port skew 79.1 ps at SS (at most 50); clock-pin slew 88.8 ps at TT (at most 60)
+electrical     fail    1,207 pins over the 320 ps slew limit at SS (76 at TT, 53 at FF); one pin 0.01 fF over
+=============  ======  ==========================================================================================
+
+Failing items, in short:
+
+- routing: M3 metal spacing 2,637, M2 end-of-line keep-out 1,632, M4 keep-out 1,194, M3 and M4 shorts 698
+  and 634, V3 cut spacing 381. Most M3 and M4 items name VDD or VSS; they lie at the M2-M5 via stacks under
+  the M5 straps (see the power grid change of run 4).
+- drc: M4.AUX.3 (M4 may not bend) 350, M4.S.1 228, M4.S.2 202, V4 spacing 37, V3.S.2 17, M5.S.2 16,
+  V5 spacing 11, and a few on M3, M6 and V6. Many lie in one cluster near (228 to 233, 70 to 78) um in the
+  lane slices.
+- slack:
+  - setup at SS is -117.5 ps, from the solver's read_select_bank0 (ungated, 12 tree buffers, clocked at
+    466.5 ps) to a solver element's theta_hold_q (behind a clock gate, 10 buffers and the gate, clocked
+    at 360.6 ps); 450 of 35,709 endpoints miss.
+    dec_data output setup is -11.2 ps (5 of 225 outputs).
+  - hold: 54, 197 and 507 endpoints miss at SS, TT and FF, mostly the buffer ports' early_write_address.
+    The shift mode gives the same figures.
+- clocks: 55 of 326 port registers are more than 50 ps from the mean arrival at SS, all line_data registers
+  of the line input (line_data[34] at 487.9 ps against a mean of 408.8 ps). The clock-pin slew misses
+  (8 pins, worst buffer_write_data[73]) are on a leaf of the buffer ports' write gate, a gated branch.
+- electrical: the worst slews (712 and 621 ps) are on logic inputs, the next on syndrome-slice scan flop
+  outputs, on nets whose routes detour around markers.

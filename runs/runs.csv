@@ -9,4 +9,4 @@ place-1b,43bc633,detailed placement,-78.3,-2644,-16.7,,,,"func view; repair stil
 place-2,fc11c86,detailed placement,0.0,0.0,-17.7,,,20200,"func at the slow corner, ideal clocks, placement parasitics; worst paths solver and root counter"
 run1,ff4bdb0 with the floorplan of 3431ecb and blockages beyond a 5.4 um strip in each channel,global route (stopped),0.0,0.0,-70.5,9619 after 10 iterations,,,setup and hold after the tree; 13267 hold buffers; see run1_global_route.rst
 run2,ff4bdb0 + 43bc633 floorplan + a0e06cf stages,detailed route (stopped in pass 1),-0.1,-0.1,-83.9,0,47326 after pass 0,22150,"13,920 hold buffers; setup on global routes, hold after the tree; see run2_global_route.rst"
-run3,ff4bdb0 + 43bc633 floorplan + 5932e3e stages (chains by leaf; 3 route passes),GDS (router stopped after 3 passes),-117.5,-16138.5,-61.2,0,11010 after pass 2,,"3,954 hold buffers; slack from the final report on extracted routed wires; sign-off not reached; see run3_route.rst"
+run3,ff4bdb0 + 43bc633 floorplan + 5932e3e stages (chains by leaf; 3 route passes),GDS (router stopped after 3 passes),-117.5,-16138.5,-61.2,0,11010 after pass 2,,"3,954 hold buffers; slack from the final report on extracted routed wires; whole sign-off FAIL (22 passed; routing, drc, lvs, slack, clocks, electrical failed); see run3_route.rst"

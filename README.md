@@ -32,8 +32,10 @@ routing was stopped after three passes with 11,010 DRC markers. The block is not
 | planned size | 100,000 cells | 81,273 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4 | synth, d2a161a |
 | RTL tests | bench, 90% coverage, mutants | 12 of 12 runs pass; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | CI, d2a161a |
 
-The full sign-off run (`signoff run signoff/porpoise_fec.toml`) has not been made, because the routed block has
-not reached GDS. The open items are listed in `signoff/pending` and below.
+The whole sign-off run on run 3's GDS (`signoff run signoff/porpoise_fec.toml --record -j 6`, folder
+build/signoff/full3) ended with SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs, slack, clocks and
+electrical failed. Its figures are in `runs/signoff.csv`, and its checks and failing items in
+runs/run3_route.rst. Each failing check now has a row in `signoff/pending`.
 
 ## Build and test
 
@@ -91,9 +93,16 @@ has not completed yet.
   The reordered chains have not been shifted in simulation yet.
 - The core clock tree spread 349 to 626 ps at the slow corner (skew 277 ps) in run 2, with gated branches
   ahead of the ungated ones. It is unchanged in run 3.
-- The whole sign-off run was started on run 3's GDS but did not finish. Of the checks that ended, lvs
-  (577 shorts from the router's markers), slack, electrical (slew) and clocks (core_clk port skew 79.1 ps
-  against 50 ps) failed. The other 19, including gatesim, equiv, crossings and ir (0.70% on VDD), passed.
+- The whole sign-off run on run 3's GDS ended with SIGNOFF FAIL (build/signoff/full3). These checks failed:
+  - routing: 10,269 router markers;
+  - drc: 878 markers from the kit's deck;
+  - lvs: 577 shorts;
+  - slack: setup -117.5 ps at SS, hold -61.2 ps at FF;
+  - clocks: core_clk port skew 79.1 ps against 50; clock-pin slew 88.8 ps against 60 at TT;
+  - electrical: 1,207 slew pins at SS.
+
+  The other 22 passed, among them bench, coverage, mutants (28 of 30), gatesim (24 of 24), equiv, crossings,
+  power (56.4 mW at SS) and ir (0.70% on VDD, 0.72% on VSS at the bumps).
 - Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
   inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
   free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
