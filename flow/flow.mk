@@ -64,19 +64,23 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
-CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
 # detailed routing stops after 30 passes, so that a run that does not converge still ends with its
 # markers written for the record; a shorter run sets ROUTE_SETTINGS in the environment
 ROUTE_SETTINGS ?= DETAILED_ROUTE_END_ITERATION=30
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
-FINISH_KEY := $(call stage_key,$(ROUTE_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
+# the ECO on the routed block gives the router this many passes over what it changed
+ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=20
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl)
+FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
-.PHONY: scan cts global_route route finish
+.PHONY: scan cts global_route route eco finish
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
 # the clock tree reads 3_place.odb, which is the stitched database from here on
@@ -97,11 +101,21 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
-	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(LAYOUT) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_drt.sdc
 	touch $@
 
-$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+# repair on the extracted routed wires; it reads the router's database and writes 5_route.odb
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
+	$(LAYOUT) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/finish-*
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@

@@ -4,6 +4,14 @@
 # 0.55, 0.45, 0.35) left overflow after 30 extra iterations in the lane slices, so they stay at 0.25.
 set_global_routing_layer_adjustment M6 0.10
 
-# Hold was repaired after the tree. Its incremental repair on global routes took about a second an
-# endpoint over 4,743 endpoints, so this stage repairs slew and setup only.
-set ::env(HOLD_SLACK_MARGIN) -1000
+# Hold was repaired after the tree with estimated wires, 10 ps past zero. On run 3's global routes
+# that left hold WNS -55.7 ps at the fast corner (TNS -7,216 ps), nearly all on the row buffers'
+# address inputs, and the routed block missed by -61.2 ps, so this stage repairs hold too, 5 ps
+# past zero. (Before the chains were ordered by clock leaf, 4,743 endpoints missed here at about a
+# second each, and the stage repaired setup only.)
+set ::env(HOLD_SLACK_MARGIN) 5
+
+# The slice registers are placed FIRM, so a larger flop cannot be legalized in place: in run 4's
+# first try, repair here sized one up to SDFHx2 over a tap cell and the stage's placement check
+# failed. Repair from here on keeps the flops at their size and buffers their nets instead.
+set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}

@@ -10,3 +10,9 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
 export POST_RESIZE_TCL = flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/repair_setup.tcl
+
+# repair_design works to 80% of the slew and capacitance limits: on run 3's extracted wires 1,207
+# pins at the slow corner were over the 320 ps limit, most on scan flop outputs in the syndrome
+# slices whose routes had detoured around markers
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20

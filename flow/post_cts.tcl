@@ -43,8 +43,22 @@ foreach entry $row_buffer_clocks {
     error "no register on the ungated $root tree for [$macro getName]"
   }
   $clock_pin connect $leaf
-  puts "[$macro getName] clock on [$leaf getName]"
+  # a buffer of its own, a few microns out from the pin, keeps the macro's pin capacitance and its
+  # wire off the register leaf (from run 4 on; its effect on that leaf's slew was not measured apart)
+  set macro_box [$macro getBBox]
+  set outward [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 3.0 : -3.0}]
+  set pin [sta::find_pin [$macro getName]/clk]
+  # the estimate must see the connection made through odb, or insert_buffer stops with EST-0104
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {[ord::dbu_to_microns $pin_x] + $outward}] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name row_buffer_clock_buf -net_name row_buffer_clock_net
+  puts "[$macro getName] clock on [$leaf getName] through a buffer"
 }
+detailed_placement
+
+# gated branches level with the ungated registers, before the budgets are taken from the tree
+source flow/clock_balance.tcl
 
 # port budgets count from the built tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
