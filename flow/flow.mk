@@ -70,7 +70,9 @@ GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
 # markers written for the record; a shorter run sets ROUTE_SETTINGS in the environment
 ROUTE_SETTINGS ?= DETAILED_ROUTE_END_ITERATION=30
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
-# the ECO on the routed block gives the router this many passes over what it changed
+# the ECO on the routed block gives the router this many passes over what it changed; with
+# SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is (for a
+# routing that was stopped early, whose markers the ECO's router would otherwise take on)
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=20
 ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
@@ -110,9 +112,14 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 # repair on the extracted routed wires; it reads the router's database and writes 5_route.odb
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
+ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
+	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
+else
 	$(LAYOUT) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+endif
 	touch $@
 
 $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)

@@ -10,3 +10,4 @@ place-2,fc11c86,detailed placement,0.0,0.0,-17.7,,,20200,"func at the slow corne
 run1,ff4bdb0 with the floorplan of 3431ecb and blockages beyond a 5.4 um strip in each channel,global route (stopped),0.0,0.0,-70.5,9619 after 10 iterations,,,setup and hold after the tree; 13267 hold buffers; see run1_global_route.rst
 run2,ff4bdb0 + 43bc633 floorplan + a0e06cf stages,detailed route (stopped in pass 1),-0.1,-0.1,-83.9,0,47326 after pass 0,22150,"13,920 hold buffers; setup on global routes, hold after the tree; see run2_global_route.rst"
 run3,ff4bdb0 + 43bc633 floorplan + 5932e3e stages (chains by leaf; 3 route passes),GDS (router stopped after 3 passes),-117.5,-16138.5,-61.2,0,11010 after pass 2,,"3,954 hold buffers; slack from the final report on extracted routed wires; whole sign-off FAIL (22 passed; routing, drc, lvs, slack, clocks, electrical failed); see run3_route.rst"
+run4,ff4bdb0 + 43bc633 floorplan + ecaa5ce stages (M5 straps 4.896 um; gates balanced; hold on global routes; 3 route passes),GDS (router stopped after 3 passes),-97.9,-10717.6,-9.1,0,7979 after pass 2,15765,"sign-off OPEN: 22 passed; routing 7,341, drc 459, lvs 556 shorts, slack, clocks (port skew 65.1 ps), electrical (156 slew pins) open; see run4_route.rst"

@@ -7,35 +7,37 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec from run 3's GDS: row buffers flush south, logic around them](doc/layout.png)
+![Routed porpoise_fec from run 4's GDS: row buffers flush south, logic around them](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the GDS of run 3 (commit 5932e3e), whose detailed
-routing was stopped after three passes with 11,010 DRC markers. The block is not signed off.
+The picture is drawn by `flow/layout_picture.py` from the GDS of run 4 (stages of ecaa5ce). That run's
+detailed routing was stopped after three passes with 7,979 DRC markers. The block is not signed off.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | WNS 0.0 ps, TNS 0.0 ps after placement (ideal clocks, estimated wires) | place-2, fc11c86 |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | +9.9 ps after the clock tree (3,954 hold buffers, estimated wires); -55.7 ps at FF on global-route parasitics, not repaired | run 3 |
-| setup after the clock tree | as for the core clock | WNS 0.0 ps after the tree; -12.2 ps (dec_data output) on global-route parasitics | run 3 |
-| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 after the clock tree | run 3 |
-| detailed routing | no DRC marker | 11,010 markers after three passes (stopped); GDS written from it | run 3 |
-| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | CI bench, d2a161a |
-| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | CI bench, d2a161a |
-| starting utilization | 54% | 53.98% at the floorplan | outline.py and floorplan check, fc11c86 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -97.9 ps at SS on extracted routed wires (83 ps of it clock skew, ungated launch to gated capture); 0.0 ps after the tree, +0.045 ps on global routes | run 4, sign-off |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | met at SS and TT; -9.1 ps at FF on 33 endpoints (row buffer address inputs), extracted routed wires | run 4, sign-off |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 | run 4 |
+| detailed routing | no DRC marker | 7,979 router markers after three passes (stopped); 459 deck markers and 556 shorts in the GDS | run 4, sign-off |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 65.1 ps at SS; clock slew 39.0 ps at TT | run 4, sign-off |
+| slew | 320 ps | 156 pins over at SS (worst 584 ps) | run 4, sign-off |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | run 4, sign-off |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | run 4, sign-off |
+| starting utilization | 54% | 53.98% at the floorplan | run 4, own check |
 | outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | outline.py, fc11c86 |
-| routing layers | M1 to M7 signals, M8 and M9 power | held by the flow settings and the floorplan check | CI |
-| static IR drop | 3% per rail, 2 mW per macro | estimate 2.64% VDD, 2.61% VSS (placement parasitics, default activity); sign-off not run | fp-congestion-1 C |
-| SLVT share | at most 28% of cells | 0.6% after placement (synthesis bars SLVT) | place-1 |
-| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place after placement; not routed yet | CI floorplan check |
-| planned size | 100,000 cells | 81,273 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4 | synth, d2a161a |
-| RTL tests | bench, 90% coverage, mutants | 12 of 12 runs pass; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | CI, d2a161a |
+| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal on M8 or M9 | run 4, sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | 0.92% VDD, 0.96% VSS at the bump points | run 4, sign-off |
+| power | recorded, no limit | 56.7 mW at SS on the workload, 19.3 mW of it in the row buffers | run 4, sign-off |
+| SLVT share | at most 28% of cells | 0.92% of the final cells | run 4, own check |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um (detail-routed, markers left) | run 4, own check |
+| planned size | 100,000 cells | 81,269 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4; 93,860 placed cells | run 4, sign-off |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | run 4, sign-off; CI |
 
-The whole sign-off run on run 3's GDS (`signoff run signoff/porpoise_fec.toml --record -j 6`, folder
-build/signoff/full3) ended with SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs, slack, clocks and
-electrical failed. Its figures are in `runs/signoff.csv`, and its checks and failing items in
-runs/run3_route.rst. Each failing check now has a row in `signoff/pending`.
+The whole sign-off run on run 4's GDS (`make signoff` with `FLOW_VARIANT=run4`, folder build/signoff/run4)
+ended with SIGNOFF OPEN: 22 checks passed, and routing, drc, lvs, slack, clocks and electrical are open, each
+with its row in `signoff/pending`. Its figures are in `runs/signoff.csv`, and the comparison with run 3's
+whole run (SIGNOFF FAIL, before the pending rows were written) is in runs/run4_route.rst.
 
 ## Build and test
 
@@ -56,11 +58,17 @@ the flow through global placement with `check_unconstrained` and the floorplan c
 on the placed database. It takes about 17 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
-`make global_route`, `make route` and `make finish` (GDS). Each stage saves its database under
-`build/porpoise_fec` and reruns only when the content of its inputs changes. The stages after placement have
-run through detailed routing so far (three passes in run 3). `make signoff` builds the GDS, runs the whole
-sign-off and then the project's own checks (four-state reset, slices, utilization, clock, SLVT share and
-scan shift), and fails if any step fails.
+`make global_route`, `make route`, `make eco` and `make finish` (GDS). Each stage saves its database under
+`build/porpoise_fec` and reruns only when the content of its inputs changes. `FLOW_VARIANT` in the
+environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). Two settings come from the
+environment and enter the stage keys:
+
+- `ROUTE_SETTINGS` gives the router's pass limit (default `DETAILED_ROUTE_END_ITERATION=30`).
+- `ECO_SETTINGS` gives the ECO's router passes (default `ECO_ROUTE_END_ITERATION=20`), or `SKIP_ECO=1`,
+  which passes the router's database on as it is.
+
+`make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
+slices, utilization, clock, SLVT share and scan shift), and fails if any step fails.
 
 ## Repository
 
@@ -79,30 +87,25 @@ scan shift), and fails if any step fails.
 
 ## Open items
 
-The figures below come from run 3 (runs/run3_route.rst) unless another run is named. `make signoff` runs the
-whole sign-off (`signoff run signoff/porpoise_fec.toml`) and the project's own checks on the final layout, but it
-has not completed yet.
+The figures below come from run 4 (runs/run4_route.rst) unless another run is named.
 
-- Detailed routing is not clean. Run 3 stopped the router after three passes with 11,010 DRC markers, most of
-  them on M2 to M4, so that a routed database would exist in the time given. A full router run, the GDS and
-  the whole sign-off run in both modes are still to be made.
-- On run 3's extracted routed wires (the flow's final report, shorts included) hold misses by 61.2 ps at FF
-  (TNS -6,637 ps) and setup by 117.5 ps at SS (TNS -16,139 ps). The global-route stage repairs no hold, and a repair stage on the routed block
-  stopped with GRT-0703 on its first buffer, so it is not part of the flow yet.
-- Reordering the scan chains by clock leaf after the tree cut the hold buffers from 13,920 (run 2) to 3,954.
-  The reordered chains have not been shifted in simulation yet.
-- The core clock tree spread 349 to 626 ps at the slow corner (skew 277 ps) in run 2, with gated branches
-  ahead of the ungated ones. It is unchanged in run 3.
-- The whole sign-off run on run 3's GDS ended with SIGNOFF FAIL (build/signoff/full3). These checks failed:
-  - routing: 10,269 router markers;
-  - drc: 878 markers from the kit's deck;
-  - lvs: 577 shorts;
-  - slack: setup -117.5 ps at SS, hold -61.2 ps at FF;
-  - clocks: core_clk port skew 79.1 ps against 50; clock-pin slew 88.8 ps against 60 at TT;
-  - electrical: 1,207 slew pins at SS.
+- Detailed routing is not clean. It was stopped after three passes in run 4 as in run 3, so that both runs
+  reached GDS and a whole sign-off run. Markers fell from 11,010 to 7,979. Their causes:
+  - the M2-M5 via stacks of the power grid, which the wider M5 strap pitch halved;
+  - end-of-line rules on M2 to M4 in the dense syndrome and lane slices.
 
-  The other 22 passed, among them bench, coverage, mutants (28 of 30), gatesim (24 of 24), equiv, crossings,
-  power (56.4 mW at SS) and ir (0.70% on VDD, 0.72% on VSS at the bumps).
+  A router run to convergence has not been made. The first try of run 4 had 41,902 violations after pass 0
+  (27 minutes on 12 threads, 38 GB).
+- The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the extracted routed wires and routes the
+  changed nets again. On run 3's routed database its repair reached setup +0.02 ps and hold +3.0 ps before
+  routing. Its router pass and its end (fill, extraction, database) have not completed a run yet. Run 4
+  skipped it, because its routing was stopped early.
+- Setup misses by 97.9 ps at SS. On routed wires the gated branches are still clocked about 80 ps ahead
+  of the ungated registers, although the tree stage balanced them on estimated wires. Hold misses by
+  9.1 ps at FF on 33 row-buffer address inputs.
+- core_clk port skew is 65.1 ps against 50 ps at SS (run 3: 79.1 ps). 156 pins miss the slew limit at SS
+  (run 3: 1,207).
+- The scan chains of run 3 shifted correctly through the final netlist (tests/scan/shift, 9 chains).
 - Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
   inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
   free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
