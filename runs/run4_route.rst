@@ -186,3 +186,8 @@ The project's own checks after it, on run 4's final database and netlist:
 - utilization passed: 53.98%.
 - clock passed: core_clk 3,120 tree cells, 13 deep, slow insertion 370 to 541 ps.
 - vt_share passed: SLVT 0.92%.
+- scan shift passed: 9 chains through run 4's final netlist, 4,351 bits checked at the expected inversion
+  (598 s).
+
+``make signoff`` reported every step passed. signoff's OPEN verdict exits with 0, because each open check has
+its pending row.

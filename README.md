@@ -105,7 +105,9 @@ The figures below come from run 4 (runs/run4_route.rst) unless another run is na
   9.1 ps at FF on 33 row-buffer address inputs.
 - core_clk port skew is 65.1 ps against 50 ps at SS (run 3: 79.1 ps). 156 pins miss the slew limit at SS
   (run 3: 1,207).
-- The scan chains of run 3 shifted correctly through the final netlist (tests/scan/shift, 9 chains).
+- The scan chains of runs 3 and 4, ordered by clock leaf, shifted correctly through each final netlist
+  (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
+  rests on the static timing (the shift mode of sign-off).
 - Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
   inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
   free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
