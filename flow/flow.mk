@@ -134,8 +134,7 @@ power_sources: floorplan
 
 # picture of the routed block for the documents
 layout_picture: finish
-	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd out=doc/layout.png -r flow/layout_picture.py
+	openroad -python -exit -no_splash flow/layout_picture.py $(RESULTS)/6_final.odb doc/layout.png
 
 # a database named on the command line is checked as it is
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb

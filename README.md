@@ -7,10 +7,12 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec from run 4's GDS: row buffers flush south, logic around them](doc/layout.png)
+![Routed porpoise_fec of run 4, cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the GDS of run 4 (stages of ecaa5ce). That run's
-detailed routing was stopped after three passes with 7,979 DRC markers. The block is not signed off.
+The picture is drawn by `flow/layout_picture.py` from the final database of run 4 (stages of ecaa5ce).
+Every standard cell is coloured by its unit, which is taken from the register names and, for the synthesized
+logic, from the registers that the cell feeds. That run's detailed routing was stopped after three passes
+with 7,979 DRC markers. The block is not signed off.
 
 ## Targets and results
 
