@@ -4,3 +4,5 @@ include flow/flow.mk
 
 include tests/ci.mk
 include tests/checks.mk
+
+include flow/views.mk

@@ -29,12 +29,12 @@ check-vt:
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/shift $(SCAN_NETLIST) $(SCAN_CHAINS) $(WORK_HOME)/scan
 
-# the whole sign-off and the project's own checks on the final layout; each step runs even when an
-# earlier one fails, and the target fails if any did
+# the whole sign-off, the project's own checks on the final layout and the hand-off views; each step
+# runs even when an earlier one fails, and the target fails if any did
 SIGNOFF_OUT ?= build/signoff/full
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = xcheck check-slices check-utilization check-clock check-vt check-scan
+OWN_CHECKS = xcheck check-slices check-utilization check-clock check-vt check-scan views
 
 .PHONY: signoff
 signoff: finish layout_picture

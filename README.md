@@ -69,8 +69,14 @@ environment and enter the stage keys:
 - `ECO_SETTINGS` gives the ECO's router passes (default `ECO_ROUTE_END_ITERATION=20`), or `SKIP_ECO=1`,
   which passes the router's database on as it is.
 
+`make views` writes the hand-off views after `make finish` (GDS, LEF abstract, netlist, SPEF, SDC of both
+modes, SS and FF Liberty models, pin map and slice placement) to `build/porpoise_fec/views/<variant>`, and
+checks the abstract against the database, each model against the block's own timing and each SDC view by
+reading it back. `make views-only` does the same from a results folder as it stands, without running a flow
+stage. The integration notes (doc/integration.rst) describe the views and what the top level needs from them.
+
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
-slices, utilization, clock, SLVT share and scan shift), and fails if any step fails.
+slices, utilization, clock, SLVT share, scan shift and the views), and fails if any step fails.
 
 ## Repository
 
@@ -82,9 +88,9 @@ slices, utilization, clock, SLVT share and scan shift), and fails if any step fa
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `tests/xcheck/` | four-state reset check in Icarus |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS configuration, stage hooks, scan, floorplan, power grid and slice placement scripts |
+| `flow/` | ORFS configuration, stage hooks, scan, floorplan, power grid, slice placement and view scripts |
 | `signoff/` | sign-off configuration, the specification's limits (a locked copy) and the pending list |
-| `doc/` | specification, interface, integration notes and the design review |
+| `doc/` | specification, interface, integration notes, pin map and the design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Open items
