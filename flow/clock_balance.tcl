@@ -58,14 +58,14 @@ proc clock_balance::sta_pin {iterm} {
   return $pin
 }
 
+# rising-edge arrival, since every register and gate of core_clk takes the rising edge; the worst
+# arrival at a clock pin is the falling edge's (run 4 balanced that one, up to run 4's tree)
 proc clock_balance::arrival {iterm} {
-  set pin [sta_pin $iterm]
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path $vertex max]
-  if {$path eq "NULL"} {
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     return ""
   }
-  return [expr {[$path arrival] * 1e12}]
+  return $arrival
 }
 
 proc clock_balance::mean {values} {

@@ -2,6 +2,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/floorplan/slices.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/channel_blockages.tcl
 export PLACE_DENSITY = 0.62
 
+# a site of padding on each side of every cell in global and detailed placement; run 4's routing
+# left 3.1 markers in each 2.16 um bin with 18 or more signal pins per um2, against 0.2 below 8
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 # timing-driven placement first strips the synthesis buffers, and its virtual repair of the nets
 # left with 2,000 to 18,000 loads had not finished after 15 minutes, so timing is left to the
 # repair after placement

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 SLICES = 16
-ROW_FILL = 0.75
+ROW_FILL = 0.40
 
 UNITS = {
     "syndrome": re.compile(r"g_slice\\?\[(\d+)\\?\]"),
@@ -58,8 +58,8 @@ def free_intervals(design, y, x0, x1):
         return design["free"][key]
     intervals = []
     for start, end, orient, site in sorted(design["rows"][y]):
-        clipped = start + max(0, -(-(x0 - start) // site)) * site
-        end = min(end, x1)
+        clipped = start + max(0, -(-(x0 - start) // site)) * site + design["padding"] * site
+        end = min(end, x1) - design["padding"] * site
         if end > clipped:
             intervals.append([clipped, end, orient, site])
     row_top = y + design["row_height"]
@@ -68,21 +68,24 @@ def free_intervals(design, y, x0, x1):
             continue
         cut = []
         for start, end, orient, site in intervals:
-            if bx1 <= start or bx0 >= end:
+            # the placers pad the neighbouring cell as well
+            gap = 2 * design["padding"] * site
+            if bx1 + gap <= start or bx0 - gap >= end:
                 cut.append([start, end, orient, site])
                 continue
-            if bx0 > start:
-                cut.append([start, bx0, orient, site])
-            if bx1 < end:
-                cut.append([bx1, end, orient, site])
+            if bx0 - gap > start:
+                cut.append([start, bx0 - gap, orient, site])
+            if bx1 + gap < end:
+                cut.append([start + -(-(bx1 + gap - start) // site) * site, end, orient, site])
         intervals = cut
     design["free"][key] = intervals
     return intervals
 
 
-def find_spot(intervals, occupied, target, width):
+def find_spot(intervals, occupied, target, width, padding):
     best = None
     for start, end, orient, site in intervals:
+        gap = 2 * padding * site
         slots = (end - start - width) // site
         if slots < 0:
             continue
@@ -91,7 +94,7 @@ def find_spot(intervals, occupied, target, width):
             found = None
             for slot in (nearest - step, nearest + step):
                 x = start + slot * site
-                if 0 <= slot <= slots and all(x >= right or x + width <= left for left, right in occupied):
+                if 0 <= slot <= slots and all(x >= right + gap or x + width + gap <= left for left, right in occupied):
                     found = x
                     break
             if found is not None:
@@ -123,29 +126,32 @@ def assign(design, unit, registers):
         planes = [planes[key] for key in sorted(planes)]
         widest = max(entry[2] for plane in planes for entry in plane)
 
-        # each bit plane gets whole rows, spread evenly over the column's width, so that planes of
-        # one size put the bits of a register above each other; every other row is left to the
-        # logic while that leaves room
-        for rows in (band[::2], band):
-            per_plane = len(rows) // len(planes)
-            if per_plane == 0:
-                continue
-            columns = math.ceil(max(len(plane) for plane in planes) / per_plane)
-            if columns * widest <= (x1 - x0) * ROW_FILL:
-                break
-        else:
-            sys.exit(f"slices: {unit} slice {index} does not fit {len(band)} rows "
-                     f"of {(x1 - x0) / design['dbu']:.3f} um")
+        # each bit plane gets whole rows and every row of the slice holds registers, so that the
+        # logic that they own can sit beside them at the block's density. Successive rows are
+        # shifted by a third of the register pitch, since flops stacked at one x put their pins on
+        # the same M3 tracks (run 4, registers in every other row and aligned: 3,387 router
+        # markers in the syndrome slices against 1,454 in the rest of the core outside the slices)
+        if len(band) < len(planes):
+            sys.exit(f"slices: {unit} slice {index} has {len(band)} rows for {len(planes)} bit planes")
+        plane_rows = [band[plane_index * len(band) // len(planes):(plane_index + 1) * len(band) // len(planes)]
+                      for plane_index in range(len(planes))]
+        fill = max(math.ceil(len(plane) / len(rows)) * widest
+                   for plane, rows in zip(planes, plane_rows)) / (x1 - x0)
+        if fill > ROW_FILL:
+            sys.exit(f"slices: {unit} slice {index} needs {fill:.0%} of a row for its registers, "
+                     f"more than {ROW_FILL:.0%}")
 
-        for plane_index, plane in enumerate(planes):
-            plane_rows = rows[plane_index * per_plane:(plane_index + 1) * per_plane]
-            plane_columns = math.ceil(len(plane) / per_plane)
+        for plane, rows in zip(planes, plane_rows):
+            plane_columns = math.ceil(len(plane) / len(rows))
+            pitch = (x1 - x0) / plane_columns
             occupied = defaultdict(list)
             for position, (_, name, width, bit) in enumerate(plane):
-                y = plane_rows[position // plane_columns]
+                y = rows[position // plane_columns]
                 column = position % plane_columns
-                target = int(x0 + (column + 0.5) * (x1 - x0) / plane_columns - width / 2)
-                spot = find_spot(free_intervals(design, y, x0, x1), occupied[y], target, width)
+                shift = (band.index(y) % 3 - 1) / 3
+                target = int(x0 + (column + 0.5 + shift) * pitch - width / 2)
+                spot = find_spot(free_intervals(design, y, x0, x1), occupied[y], target, width,
+                                 design["padding"])
                 if spot is None:
                     sys.exit(f"slices: no room for {name} in row {y} of {unit} slice {index}")
                 occupied[y].append((spot[0], spot[0] + width))
@@ -157,9 +163,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("export", help="registers, rows and obstructions written by slices.tcl")
     parser.add_argument("table", help="table of assigned positions to write (csv)")
+    parser.add_argument("--padding", type=int, default=0,
+                        help="free sites kept on each side of a register, as the placers' cell padding")
     args = parser.parse_args()
 
     design = read_export(args.export)
+    design["padding"] = args.padding
     heights = {height for _, _, height in design["registers"]}
     if len(heights) != 1:
         sys.exit(f"slices: registers of {len(heights)} heights, expected one row height")

@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
 close $out
 
 set table [file join $::env(RESULTS_DIR) slices.csv]
-exec python3 [file join [file dirname [info script]] slices.py] $export $table >@ stdout
+# registers keep the detailed placer's padding clear, since it checks fixed cells too
+set padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+exec python3 [file join [file dirname [info script]] slices.py] $export $table --padding $padding >@ stdout
 
 # fixed, so that the placers build the logic around them and legalization cannot move them out
 # of their slices
