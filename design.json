@@ -72,7 +72,7 @@
       "+test=relock",
       "+test=gaps",
       "+test=registers",
-      "+test=trigger",
+      "+test=trigger,settings_order",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_sweep",

@@ -354,6 +354,13 @@ Hits after the completing hit in the same word are not counted.
 Meeting rules
 ~~~~~~~~~~~~~
 
+An access reaches the core registers through the request synchronizer. Counting the ``core_clk`` rising edges
+that follow the ``fabric_clk`` edge at which the last word of the request is taken, the synchronizer samples the
+request at edge 1, the access is loaded at edge 3 and decoded in the cycle that edge 3 starts, and it is executed
+in the cycle that edge 4 starts, the execute cycle. A written register holds its new value from edge 5. When the
+``fabric_clk`` edge comes within the synchronizer's resolving time of the next ``core_clk`` edge, the request can
+be sampled one edge later, which delays every later step by one cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
@@ -364,10 +371,13 @@ Meeting rules
      - The counter holds that cycle's increment.
    * - counter read while it counts
      - The read returns the value before that cycle's increment, and no increment is lost.
-   * - settings write to a match unit or level while words are matched
-     - A write takes effect in the core in its execute cycle, after the request synchronizer and the load
-       and decode cycles. Words output 4 or more cycles after the execute cycle use the new setting. For
-       words already in the compare pipeline the order is free.
+   * - settings write to a match unit while words are matched
+     - The word output in the execute cycle is compared with the old setting, and every word output from
+       edge 5 on with the new one. A POSITION write that changes the unit's key orders the hits of the word
+       output in the execute cycle by the new key, although that word is compared at the old position.
+   * - settings write to a level or to LAST while words are matched
+     - Words output 4 or more cycles after the execute cycle use the new setting. For words already in the
+       trigger pipeline the order is free.
    * - arm write in the cycle in which the sequencer fires
      - ``trig_fire`` still pulses, and the sequencer is left armed at level 0 with fired clear.
    * - request on ``ctl_in`` while a response is pending

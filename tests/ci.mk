@@ -19,3 +19,12 @@ bench-signoff:
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+# the root counter proof in tests/formal, outside ci; sby fails on a failed, undecided or timed-out task
+PROOF_OUT ?= build/proof
+PROOF_JOBS ?= 4
+
+.PHONY: proof
+proof:
+	mkdir -p $(PROOF_OUT)
+	cd tests/formal && sby -f -j $(PROOF_JOBS) --prefix $(abspath $(PROOF_OUT))/root_counter_step root_counter_step.sby
