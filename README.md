@@ -34,7 +34,7 @@ with 7,979 DRC markers. The block is not signed off.
 | SLVT share | at most 28% of cells | 0.92% of the final cells | run 4, own check |
 | bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um (detail-routed, markers left) | run 4, own check |
 | planned size | 100,000 cells | 81,269 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4; 93,860 placed cells | run 4, sign-off |
-| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 28 of 30 and 20 of 20 | run 4, sign-off; CI |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | b10065a bench, `--only bench,coverage,mutants`; CI |
 
 The whole sign-off run on run 4's GDS (`make signoff` with `FLOW_VARIANT=run4`, folder build/signoff/run4)
 ended with SIGNOFF OPEN: 22 checks passed, and routing, drc, lvs, slack, clocks and electrical are open, each
@@ -116,11 +116,14 @@ The figures below come from run 4 (runs/run4_route.rst) unless another run is na
 - The scan chains of runs 3 and 4, ordered by clock leaf, shifted correctly through each final netlist
   (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
   rests on the static timing (the shift mode of sign-off).
-- Two mutants survive the standard draw. One is a clock gate of a match unit's MFAS setting with its clock
-  inverted. It changes only the hit of the word in the execute cycle, whose order the specification leaves
-  free. The other is a root-counter step compare that differs only while the step is 0 after reset, and its
-  count is cleared before it is read. A k-induction proof (SBY, in a scratch model of the root counter, not
-  in the repository) found no output difference under an added invariant. No test was added for either.
+- One mutant survives the standard draw (29 of 30 caught, 20 of 20 in the control draw, in a
+  `signoff run --only bench,coverage,mutants` on b10065a's test bench). It sticks bit 0 of the root
+  counter's step compare at 1, which differs only while the step is 0 after a core reset, and every count
+  is cleared at step 1 before step 9 reads it. `make proof` runs an SBY proof (tests/formal) that the
+  mutated root counter and the original give the same outputs in every cycle from any shared state, with a
+  variant that must fail; it takes about 8 minutes and is not part of `make ci`. The inverted MFAS gate
+  clock, which survived until then, is caught by the `settings_order` case, which times a settings write
+  against the word output in the execute cycle as the interface specification (Meeting rules) now fixes it.
 
 RTL freeze is declared at commit ff4bdb0, the last RTL change. The frozen outline is given in the
 specification (Floorplan). From here on an RTL change needs a reason from a report, a review or a failing test.
