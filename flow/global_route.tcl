@@ -4,6 +4,13 @@
 # 0.55, 0.45, 0.35) left overflow after 30 extra iterations in the lane slices, so they stay at 0.25.
 set_global_routing_layer_adjustment M6 0.10
 
+# With the slice registers in every row (runs 5 and 6), the last overflow was horizontal, one track in 16 to
+# 35 GCells, all in the GCell columns of the M5 strap pairs at x 218.9 and 228.6 um in the lane column, and
+# it outlasted 90 extra iterations and three clock nets stripped of their rule. The horizontal M2 and M4 give
+# the global router a fifth of their tracks less to spare instead of a quarter.
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M4 0.20
+
 # Hold was repaired after the tree with estimated wires, 10 ps past zero. On run 3's global routes
 # that left hold WNS -55.7 ps at the fast corner (TNS -7,216 ps), nearly all on the row buffers'
 # address inputs, and the routed block missed by -61.2 ps, so this stage repairs hold too, 5 ps
