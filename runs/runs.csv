@@ -11,3 +11,6 @@ run1,ff4bdb0 with the floorplan of 3431ecb and blockages beyond a 5.4 um strip i
 run2,ff4bdb0 + 43bc633 floorplan + a0e06cf stages,detailed route (stopped in pass 1),-0.1,-0.1,-83.9,0,47326 after pass 0,22150,"13,920 hold buffers; setup on global routes, hold after the tree; see run2_global_route.rst"
 run3,ff4bdb0 + 43bc633 floorplan + 5932e3e stages (chains by leaf; 3 route passes),GDS (router stopped after 3 passes),-117.5,-16138.5,-61.2,0,11010 after pass 2,,"3,954 hold buffers; slack from the final report on extracted routed wires; whole sign-off FAIL (22 passed; routing, drc, lvs, slack, clocks, electrical failed); see run3_route.rst"
 run4,ff4bdb0 + 43bc633 floorplan + ecaa5ce stages (M5 straps 4.896 um; gates balanced; hold on global routes; 3 route passes),GDS (router stopped after 3 passes),-97.9,-10717.6,-9.1,0,7979 after pass 2,15765,"sign-off OPEN: 22 passed; routing 7,341, drc 459, lvs 556 shorts, slack, clocks (port skew 65.1 ps), electrical (156 slew pins) open; see run4_route.rst"
+run5,146a265 stages without the padding (registers in every row; M5 straps 9.792 um),global route (stopped in the incremental routing after timing repair),,,,0,,,"first global route 0 overflow in 935 s, 1,374,574 um (run 4: 1,323,836); repair 1,762 buffers; later incremental routing stripped clock rules round after round; see run6_route.rst"
+run6,4a45db8 stages (registers in every row; padding 1 site; M5 9.792 um; rise-edge balance; M2/M4 adjustment 0.20),detailed route (stopped in pass 1 of 30, no database),0.1,,5.0,0,52179 after pass 0,,"placement density p95 0.744 (run 4 0.772); first global route did not converge at 0.25 (one track in the lane column's strap columns); 0 overflow at 0.20, 1,417,267 um; setup and hold at global route; router pass 0 worse than run 4 (41,902); see run6_route.rst"
+run7-a,run 6 stages with the M5 VDD and VSS straps half a pitch apart,global placement (diverged twice),,,,,,,"GPL-0305 (RePlAce diverged) in the routability phase, twice; not pursued"

@@ -75,6 +75,8 @@ checks the abstract against the database, each model against the block's own tim
 reading it back. `make views-only` does the same from a results folder as it stands, without running a flow
 stage. The integration notes (doc/integration.rst) describe the views and what the top level needs from them.
 
+`make proof` runs the formal proof of tests/formal (about 8 minutes, not part of `make ci`).
+
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
 slices, utilization, clock, SLVT share, scan shift and the views), and fails if any step fails.
 
@@ -95,24 +97,30 @@ slices, utilization, clock, SLVT share, scan shift and the views), and fails if 
 
 ## Open items
 
-The figures below come from run 4 (runs/run4_route.rst) unless another run is named.
+The figures in the table come from run 4 (runs/run4_route.rst, stages of ecaa5ce), the last run that reached
+GDS and a whole sign-off run. The layout stages of the current checkout are those of run 6
+(runs/run6_route.rst), which has not reached GDS.
 
-- Detailed routing is not clean. It was stopped after three passes in run 4 as in run 3, so that both runs
-  reached GDS and a whole sign-off run. Markers fell from 11,010 to 7,979. Their causes:
-  - the M2-M5 via stacks of the power grid, which the wider M5 strap pitch halved;
-  - end-of-line rules on M2 to M4 in the dense syndrome and lane slices.
-
-  A router run to convergence has not been made. The first try of run 4 had 41,902 violations after pass 0
-  (27 minutes on 12 threads, 38 GB).
+- Detailed routing is not clean, and no router run has converged. Run 4 was stopped after three passes with
+  7,979 markers (41,902 after the first pass). Its markers sat three to five times as densely in the syndrome
+  and lane slices as elsewhere and rose with the signal-pin density. Run 6 spread each slice's registers over
+  every row of the slice, padded every cell by a site and halved the M5 straps. Its placement was the flattest
+  so far, but the router's first pass left 52,179 markers, with more wire and every M2 class higher. Its
+  routing was stopped in the second pass and wrote no database.
+- Global routing of the spread slices needed the horizontal M2 and M4 at an adjustment of 0.20: at 0.25 one
+  track of overflow stayed in the GCell columns of two M5 strap pairs in the lane column. With the VDD and VSS
+  straps of M5 half a pitch apart (run 7's first try), global placement diverged twice (GPL-0305).
 - The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the extracted routed wires and routes the
   changed nets again. On run 3's routed database its repair reached setup +0.02 ps and hold +3.0 ps before
-  routing. Its router pass and its end (fill, extraction, database) have not completed a run yet. Run 4
-  skipped it, because its routing was stopped early.
-- Setup misses by 97.9 ps at SS. On routed wires the gated branches are still clocked about 80 ps ahead
-  of the ungated registers, although the tree stage balanced them on estimated wires. Hold misses by
-  9.1 ps at FF on 33 row-buffer address inputs.
+  routing. Its router pass and its end (fill, extraction, database) have not completed a run yet.
+- Setup misses by 97.9 ps at SS in run 4, 83 ps of it clock skew between an ungated launch and a gated
+  capture. About 60 ps of that comes from the 5% derates acting on two clock trees that share nothing below
+  the port, and 23.6 ps from wires. Hold misses by 9.1 ps at FF on 33 row-buffer address inputs.
 - core_clk port skew is 65.1 ps against 50 ps at SS (run 3: 79.1 ps). 156 pins miss the slew limit at SS
-  (run 3: 1,207).
+  (run 3: 1,207). Up to run 4 the clock gates were balanced at the falling edge. Run 6 balances the rising
+  edge. A restructured tree (gates joined to the register tree, no builder delay buffers) brought the
+  median insertion from 460.6 to 366.5 ps on estimated wires at the tree stage, within 50 ps over all
+  registers. It is not in the flow yet: its global-route figures are in runs/run6_route.rst.
 - The scan chains of runs 3 and 4, ordered by clock leaf, shifted correctly through each final netlist
   (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
   rests on the static timing (the shift mode of sign-off).
