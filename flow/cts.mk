@@ -2,8 +2,9 @@ export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export PORPOISE_SDC = constraints/porpoise_fec.sdc
 
-# BUFx12 throughout keeps the insertion delay down on a block of this size
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# BUFx12 throughout keeps the insertion delay down on a block of this size. flow/clock_trunk.tcl
+# balances the tree again, so the builder's dummy loads would only add capacitance.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -dont_use_dummy_load
 
 # timing is repaired in POST_CTS_TCL, once the constraints count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

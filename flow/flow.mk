@@ -64,7 +64,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
-CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
 # detailed routing stops after 30 passes, so that a run that does not converge still ends with its
 # markers written for the record; a shorter run sets ROUTE_SETTINGS in the environment

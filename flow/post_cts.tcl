@@ -57,6 +57,9 @@ foreach entry $row_buffer_clocks {
 }
 detailed_placement
 
+# both trees joined at the top and brought to one arrival
+source flow/clock_trunk.tcl
+
 # gated branches level with the ungated registers, before the budgets are taken from the tree
 source flow/clock_balance.tcl
 

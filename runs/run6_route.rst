@@ -84,7 +84,10 @@ bins with 18 or more pins per um2      24 / 111  132 / 211 32 / 56
 
 Spread over every row without padding (run 5), the registers drew their logic into tight clusters beside
 them, and the bins with 18 or more pins per um2 nearly tripled. With a site of padding on each cell
-(run 6) the same assignment gave the flattest placement of the three.
+(run 6) the same assignment gave the flattest placement of the three (maps as above, after detailed
+placement):
+
+.. image:: run6_placement_density.png
 
 Global routing
 --------------
@@ -217,3 +220,55 @@ the router's first pass.
 The router was stopped halfway through its second pass (44 minutes, peak 43.2 GB), when its memory left
 too little for the tree experiment below; it wrote no database. A router run to convergence is still to
 be made.
+
+Run 7: one clock tree for the gates and the registers
+-----------------------------------------------------
+
+Run 7 took run 6's scan-stitched placement (same stage keys up to the scan stage) through the tree and
+global-route stages with ``flow/clock_trunk.tcl`` sourced in the tree stage's hook before the balance, and
+the tree builder's dummy loads turned off (``-dont_use_dummy_load``). The script removes the builder's delay
+buffers, puts a BUFx12 at the core_clk pin, merges the gates' tree into the register tree where their
+buffers lie within 20 um, swaps the 155 clock gates to ICGx4 (LVT), takes short branching buffers out of
+gated branches that are still late, and then delays every tree cell whose registers are early, from the
+port down, to one target arrival (the 90th percentile of the gated registers). Its own report on run 6's
+placement (estimated wires, SS):
+
+.. code-block:: text
+
+   clock trunk: 50 delay buffers removed
+   clock trunk: 3 buffers of the gates' tree merged into the register tree
+   clock trunk: 155 clock gates now ICGx4_ASAP7_75t_L
+   clock trunk before delays: 17375 registers, 272.4 to 439.4 ps, median 356.0 (5% and 95% 288.6 and 374.1)
+   clock trunk: round 1, 201 delay buffers at 176 places (24.0 ps a buffer)
+   clock trunk: round 2, 371 delay buffers at 371 places (27.3 ps a buffer)
+   clock trunk after delays: 17375 registers, 347.3 to 419.2 ps, median 368.6 (5% and 95% 357.1 and 380.4)
+
+On run 4's placement the same script gave 354.5 to 404.2 ps (median 366.5) against 439.3 to 506.6 ps
+(median 460.6) for the builder's tree with the balance, and about 121 ps of clock path common to gated and
+ungated registers, where the builder's tree shares none.
+
+Both runs were measured again on the global-route stage's database, with global-route parasitics at SS
+(rising arrival at the 17,379 core_clk register clock pins):
+
+=========================================  ==================  ==================
+                                           run 6 (builder)     run 7 (one tree)
+=========================================  ==================  ==================
+arrival min / p5 / median                  456.9 / 465.7 /     348.6 / 369.2 /
+                                           483.8 ps            395.1 ps
+arrival p95 / max                          523.6 / 584.8 ps    443.4 / 525.1 ps
+clock buffers and inverters                2,838               3,229
+hold buffers, tree stage / global route    3,270 / 124         1,839 / 183
+setup / hold at the end of global route    +0.098 / +5.0 ps    +0.58 / +0.02 ps
+worst slew at a register clock pin         54.2 ps             56.6 ps
+worst slew at a tree buffer input          182.0 ps            264.5 ps
+global route                               0 overflow,         0 overflow,
+                                           1,417,267 um        1,413,910 um
+=========================================  ==================  ==================
+
+The insertion delay fell by about 89 ps at the median and the hold buffers by 1,372. The spread grew on
+global-route wires (p5 to p95 74 ps against 58 ps), as it does for the builder's tree, whose 26 ps on
+estimated wires became 58 ps: neither tree meets the 50 ps port-register bound on routed-wire estimates
+yet, and the slew inside the tree (264.5 ps at SS at one leaf buffer's input, on a net of the gates' tree)
+needs a buffer. ``flow/clock_trunk.tcl`` is in the flow from this commit on; its balance on extracted
+wires, the clock-slew check at TT and the port skew are to be measured on the next routed run. The
+global-route stage's timing repair closed both runs at global route.

@@ -14,3 +14,4 @@ run4,ff4bdb0 + 43bc633 floorplan + ecaa5ce stages (M5 straps 4.896 um; gates bal
 run5,146a265 stages without the padding (registers in every row; M5 straps 9.792 um),global route (stopped in the incremental routing after timing repair),,,,0,,,"first global route 0 overflow in 935 s, 1,374,574 um (run 4: 1,323,836); repair 1,762 buffers; later incremental routing stripped clock rules round after round; see run6_route.rst"
 run6,4a45db8 stages (registers in every row; padding 1 site; M5 9.792 um; rise-edge balance; M2/M4 adjustment 0.20),detailed route (stopped in pass 1 of 30, no database),0.1,,5.0,0,52179 after pass 0,,"placement density p95 0.744 (run 4 0.772); first global route did not converge at 0.25 (one track in the lane column's strap columns); 0 overflow at 0.20, 1,417,267 um; setup and hold at global route; router pass 0 worse than run 4 (41,902); see run6_route.rst"
 run7-a,run 6 stages with the M5 VDD and VSS straps half a pitch apart,global placement (diverged twice),,,,,,,"GPL-0305 (RePlAce diverged) in the routability phase, twice; not pursued"
+run7,run 6 stages up to scan + flow/clock_trunk.tcl in the tree stage (one tree; -dont_use_dummy_load),global route,0.6,,0.0,0,,,"register arrival on global-route parasitics 348.6 to 525.1 ps, median 395.1 (run 6: 456.9 to 584.8, median 483.8); hold buffers 1,839 + 183 (run 6: 3,270 + 124); tree buffer input slew 264.5 ps at SS; see run6_route.rst"

@@ -118,9 +118,11 @@ GDS and a whole sign-off run. The layout stages of the current checkout are thos
   the port, and 23.6 ps from wires. Hold misses by 9.1 ps at FF on 33 row-buffer address inputs.
 - core_clk port skew is 65.1 ps against 50 ps at SS (run 3: 79.1 ps). 156 pins miss the slew limit at SS
   (run 3: 1,207). Up to run 4 the clock gates were balanced at the falling edge. Run 6 balances the rising
-  edge. A restructured tree (gates joined to the register tree, no builder delay buffers) brought the
-  median insertion from 460.6 to 366.5 ps on estimated wires at the tree stage, within 50 ps over all
-  registers. It is not in the flow yet: its global-route figures are in runs/run6_route.rst.
+  edge. The tree stage now joins the gates' tree to the
+  register tree and drops the builder's delay buffers (`flow/clock_trunk.tcl`, run 7). On global-route
+  parasitics that brought the median insertion from 483.8 to 395.1 ps and the hold buffers from 3,394 to
+  2,022, but the spread is still wider than the 50 ps port bound and one tree net's slew is 264.5 ps at SS.
+  It has not been routed yet.
 - The scan chains of runs 3 and 4, ordered by clock leaf, shifted correctly through each final netlist
   (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
   rests on the static timing (the shift mode of sign-off).
