@@ -372,8 +372,12 @@ them, and writes the table of positions to ``slices.csv`` in the results folder.
 
 ``slices.py`` takes the two column spans from ``FLOORPLAN_SYNDROME_X`` and ``FLOORPLAN_LANE_X``, splits the
 rows of each column into 16 bands, codeword 0 at the north edge as on the west pins, and gives each bit
-plane of a slice its own rows, bit 7 to the north. It stops with an error when a slice's registers would need
-more of a row than ``ROW_FILL`` allows. Nothing in it depends on the outline beyond those spans and the rows,
+plane of a slice an equal share of its rows, bit 7 to the north. Every row of a slice holds registers, spread
+evenly over the column, and each row is shifted by a third of the register pitch against the row above. A
+register keeps two sites clear of every other fixed cell when the placers pad cells (``--padding``, from
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``). The script stops with an error when a slice's registers would need
+more of a row than ``ROW_FILL`` (40%) allows. Run 4's table was made by the earlier script, which used every
+other row. Nothing in it depends on the outline beyond those spans and the rows,
 so a derivative with another outline writes its own ``outline.mk`` (die, core and the ``FLOORPLAN_*``
 spans), as ``flow/floorplan/outline.py`` does from the synthesized netlist, and runs the flow in a variant of
 its own. ``make check-slices`` then holds the routed registers to the table, within one row of their
