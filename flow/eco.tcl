@@ -118,7 +118,46 @@ set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
 if {[info exists ::env(dbProcessNode)]} {
   lappend drt_args -db_process_node $::env(dbProcessNode)
 }
-detailed_route {*}$drt_args
+# On a routed block the router can stop with DRT-1231 (a pin with no access point) on a net that
+# was not touched, beside a cell that legalisation put next to it. The wires of every net on the
+# instances that the message names are removed and the router is run again, at most three times.
+proc eco_route {drt_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$drt_args} message]} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+      error "eco: detailed_route failed (attempt $attempt): $message"
+    }
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^\s:,'"()]+} $message] {
+      foreach name [list $word [join [lrange [split $word /] 0 end-1] /]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error "eco: DRT-1231 names no instance of the block: $message"
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: attempt $attempt stopped with DRT-1231; [dict size $nets] more nets to route again"
+  }
+}
+eco_route $drt_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect

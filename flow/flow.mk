@@ -66,9 +66,9 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
 CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
-# detailed routing stops after 30 passes, so that a run that does not converge still ends with its
-# markers written for the record; a shorter run sets ROUTE_SETTINGS in the environment
-ROUTE_SETTINGS ?= DETAILED_ROUTE_END_ITERATION=30
+# detailed routing runs to the router's own pass limit (64), as the flow sets it; a shorter run for
+# the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
+ROUTE_SETTINGS ?=
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 # the ECO on the routed block gives the router this many passes over what it changed; with
 # SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is (for a
