@@ -1,4 +1,5 @@
-# ECO on the routed block: slew, hold and setup repaired on extracted parasitics.
+# ECO on the routed block: port register clocks, slew, hold and setup repaired on extracted
+# parasitics.
 #
 # Reads 5_route_drt.odb (the detailed router's database, fill included, kept by the route stage)
 # and writes 5_4_eco.odb, which the stage copies over 5_route.odb for the finishing stages. Global routing is not resumed incrementally here: on a database read from
@@ -38,6 +39,8 @@ proc eco_report {label} {
 
 eco_extract 5_4_eco_before
 eco_report before
+source flow/port_clock.tcl
+port_clock::report before
 
 # cells as routed
 set block [ord::get_db_block]
@@ -47,6 +50,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# port registers to the mean clock arrival (flow/port_clock.tcl), before the repairs time them
+set clock_nets [port_clock::balance]
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
@@ -87,6 +93,9 @@ check_placement -verbose
 
 # wires of every net on a new, resized or moved cell are routed again
 set touched [dict create]
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 set changed 0
 foreach inst [$block getInsts] {
   if {[eco_unchanged $routed $inst]} {
@@ -165,6 +174,7 @@ check_placement
 
 eco_extract 5_4_eco_after
 eco_report after
+port_clock::report after
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

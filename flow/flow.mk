@@ -74,7 +74,7 @@ ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 # SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is (for a
 # routing that was stopped early, whose markers the ECO's router would otherwise take on)
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=20
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl flow/port_clock.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
 .PHONY: scan cts global_route route eco finish
