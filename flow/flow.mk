@@ -1,6 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
+# threads by stage, pinned so that a run repeats: placement and the routers at the counts that
+# the recorded runs used (the detailed router peaks near 42 GB at 13 threads), the rest at 4
 NUM_CORES ?= 4
+PLACE_CORES ?= 10
+ROUTE_CORES ?= 13
 
 WORK_HOME = build/porpoise_fec
 RESULTS = $(WORK_HOME)/results/asap7/porpoise_fec/$(FLOW_VARIANT)
@@ -51,12 +55,12 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 
 $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	rm -f $(STAMPS)/*place-*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) NUM_CORES=$(PLACE_CORES) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 	rm -f $(STAMPS)/place-*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	$(ORFS) NUM_CORES=$(PLACE_CORES) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	touch $@
 
 # the stages after placement take their settings from route.mk, which includes config.mk
@@ -104,7 +108,7 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
-	$(LAYOUT) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_drt.sdc
 	touch $@
@@ -116,7 +120,7 @@ ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
 	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
 else
-	$(LAYOUT) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 endif
