@@ -65,9 +65,14 @@ Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`
 environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). Two settings come from the
 environment and enter the stage keys:
 
-- `ROUTE_SETTINGS` gives the router's pass limit (default `DETAILED_ROUTE_END_ITERATION=30`).
+- `ROUTE_SETTINGS` may set a pass limit for the router, e.g. `DETAILED_ROUTE_END_ITERATION=3` for a short
+  run for the record. By default the router runs to its own limit (64 passes) or to zero markers.
 - `ECO_SETTINGS` gives the ECO's router passes (default `ECO_ROUTE_END_ITERATION=20`), or `SKIP_ECO=1`,
   which passes the router's database on as it is.
+
+The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
+the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
+43 GB at 13 threads, so it runs alone on a 48 GB machine.
 
 `make views` writes the hand-off views after `make finish` (GDS, LEF abstract, netlist, SPEF, SDC of both
 modes, SS and FF Liberty models, pin map and slice placement) to `build/porpoise_fec/views/<variant>`, and
