@@ -2,11 +2,14 @@
 # parasitics.
 #
 # Reads 5_route_drt.odb (the detailed router's database, fill included, kept by the route stage)
-# and writes 5_4_eco.odb, which the stage copies over 5_route.odb for the finishing stages. Global routing is not resumed incrementally here: on a database read from
-# disk, repair_timing under `global_route -start_incremental` stopped with GRT-0703 at the first
-# move (run 3). The cells are repaired on the extracted parasitics instead, the wires of every net
-# on a new, resized or moved cell are removed, the block is routed globally again for guides, and
-# the detailed router keeps the wires that are left and routes the rest.
+# and writes 5_4_eco_placed.odb, which flow/eco_route.tcl routes in a session of its own: the
+# router alone peaks near 44 GB, and with this session's design, extraction and timing loaded as
+# well the first ECO of run 7 was stopped by the kernel at 49 GB. Global routing is not resumed
+# incrementally: on a database read from disk, repair_timing under `global_route
+# -start_incremental` stopped with GRT-0703 at the first move (run 3). The cells are repaired on the
+# extracted parasitics instead and the wires of every net on a new, resized or moved cell, or whose
+# pins changed, are removed; eco_route.tcl routes the block globally again for guides, and the
+# detailed router keeps the wires that are left and routes the rest.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route_drt.sdc
@@ -117,64 +120,5 @@ dict for {name net} $touched {
 }
 puts "eco: $changed new, resized or moved cells; [dict size $touched] nets to route again"
 
-# guides for every net, with the global-route stage's layer adjustments
-source flow/global_route.tcl
-set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
-
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5]
-if {[info exists ::env(dbProcessNode)]} {
-  lappend drt_args -db_process_node $::env(dbProcessNode)
-}
-# On a routed block the router can stop with DRT-1231 (a pin with no access point) on a net that
-# was not touched, beside a cell that legalisation put next to it. The wires of every net on the
-# instances that the message names are removed and the router is run again, at most three times.
-proc eco_route {drt_args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$drt_args} message]} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error "eco: detailed_route failed (attempt $attempt): $message"
-    }
-    set nets [dict create]
-    foreach word [regexp -all -inline {[^\s:,'"()]+} $message] {
-      foreach name [list $word [join [lrange [split $word /] 0 end-1] /]] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-    if {[dict size $nets] == 0} {
-      error "eco: DRT-1231 names no instance of the block: $message"
-    }
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "eco: attempt $attempt stopped with DRT-1231; [dict size $nets] more nets to route again"
-  }
-}
-eco_route $drt_args
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_extract 5_4_eco_after
-eco_report after
-port_clock::report after
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_placed.sdc

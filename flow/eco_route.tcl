@@ -1,0 +1,67 @@
+# ECO on the routed block, second session: routing of what flow/eco.tcl changed.
+#
+# Reads 5_4_eco_placed.odb, in which the nets of new, resized or moved cells and the clock nets
+# that flow/port_clock.tcl changed have no wires, routes the block globally for guides with the
+# global-route stage's layer adjustments, lets the detailed router keep the wires that are left and
+# route the rest, fills, and writes 5_4_eco.odb, which the stage copies over 5_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
+
+# guides for every net, with the global-route stage's layer adjustments
+source flow/global_route.tcl
+set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : {}}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5]
+if {[info exists ::env(dbProcessNode)]} {
+  lappend drt_args -db_process_node $::env(dbProcessNode)
+}
+# On a routed block the router can stop with DRT-1231 (a pin with no access point) on a net that
+# was not touched, beside a cell that legalisation put next to it. The wires of every net on the
+# instances that the message names are removed and the router is run again, at most three times.
+proc eco_route {drt_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$drt_args} message]} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+      error "eco: detailed_route failed (attempt $attempt): $message"
+    }
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^\s:,'"()]+} $message] {
+      foreach name [list $word [join [lrange [split $word /] 0 end-1] /]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      error "eco: DRT-1231 names no instance of the block: $message"
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: attempt $attempt stopped with DRT-1231; [dict size $nets] more nets to route again"
+  }
+}
+eco_route $drt_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
