@@ -2,14 +2,13 @@
 # parasitics.
 #
 # Reads 5_route_drt.odb (the detailed router's database, fill included, kept by the route stage)
-# and writes 5_4_eco_placed.odb, which flow/eco_route.tcl routes in a session of its own: the
+# and writes 5_4_eco_placed.odb, which flow/eco_route.tcl routes again in a session of its own: the
 # router alone peaks near 44 GB, and with this session's design, extraction and timing loaded as
 # well the first ECO of run 7 was stopped by the kernel at 49 GB. Global routing is not resumed
 # incrementally: on a database read from disk, repair_timing under `global_route
 # -start_incremental` stopped with GRT-0703 at the first move (run 3). The cells are repaired on the
-# extracted parasitics instead and the wires of every net on a new, resized or moved cell, or whose
-# pins changed, are removed; eco_route.tcl routes the block globally again for guides, and the
-# detailed router keeps the wires that are left and routes the rest.
+# extracted parasitics instead, and the wires of every net on a new, resized or moved cell, or whose
+# pins changed, are removed here, so that the database written is consistent as it stands.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route_drt.sdc

@@ -1,12 +1,28 @@
-# ECO on the routed block, second session: routing of what flow/eco.tcl changed.
+# ECO on the routed block, second session: the block is routed again.
 #
-# Reads 5_4_eco_placed.odb, in which the nets of new, resized or moved cells and the clock nets
-# that flow/port_clock.tcl changed have no wires, routes the block globally for guides with the
-# global-route stage's layer adjustments, lets the detailed router keep the wires that are left and
-# route the rest, fills, and writes 5_4_eco.odb, which the stage copies over 5_route.odb.
+# Reads 5_4_eco_placed.odb, the repaired placement, and routes every signal net again: globally for
+# guides with the global-route stage's layer adjustments, then in detail from no wires, and fills and
+# writes 5_4_eco.odb, which the stage copies over 5_route.odb. The detailed router cannot keep the
+# wires of the routed block and route only the changed nets on this machine: with the block's wires
+# loaded it held 46.1 GB at 13 threads at a fifth of its first pass, and 34.7 GB at 6 threads at a
+# tenth, and was stopped by the kernel both times (run 7). From no wires it peaks at 44.2 GB at 13
+# threads, as the route stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
+
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "eco route: wires of $stripped nets removed"
 
 # guides for every net, with the global-route stage's layer adjustments
 source flow/global_route.tcl

@@ -74,10 +74,9 @@ GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
 # the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
 ROUTE_SETTINGS ?=
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
-# the ECO on the routed block gives the router this many passes over what it changed; with
-# SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is (for a
-# routing that was stopped early, whose markers the ECO's router would otherwise take on)
-ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=20
+# the ECO routes the repaired block again from no wires, with the router's own pass limit; with
+# SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is
+ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
 ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl flow/eco_route.tcl flow/port_clock.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
