@@ -2,10 +2,10 @@ run,commit or state,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,no
 synth-1,a23f271 + unit RTL of 01:10 (MATCH_UNITS 8),synthesis,,,,,,19398,"92,815 cells, 18,154 flops, 179 clock gates, 4 macros; sets MATCH_UNITS to 4"
 place-1,86559de (MATCH_UNITS 8),detailed placement,-56.4,-11394,-17.4,,,21035,"func at the slow corner, ideal clocks; worst paths fe_first and fe_row[0] fan-out and solver read selects"
 grt-1,86559de (MATCH_UNITS 8),global route (trial),,,,14172,,,"before the clock tree; M4 8,071, M6 3,258, M2 2,119, around row buffer 0"
-cts_trial,placement before the per-slice row controls (ff4bdb0 not yet in),cts,-130.2,-25641,-64.3,,,20925,"test_mode free in the repair; 12594 hold buffers; see cts_trial.rst"
-fp-congestion-1 A,ff4bdb0 + old columns,global route (5 iterations),-70.7,-268698,,21577,,,"flow view with scan_en free; 79% of overflow over row buffer 0"
-fp-congestion-1 C,43bc633,global route (5 iterations),-68.6,-248383,,2359,,,"flow view with scan_en free; columns sized by registers and logic"
-place-1b,43bc633,detailed placement,-78.3,-2644,-16.7,,,,"func view; repair still timed scan_en at the core period"
+cts_trial,placement before the per-slice row controls (ff4bdb0 not yet in),cts,-130.2,-25641,-64.3,,,20925,test_mode free in the repair; 12594 hold buffers; see cts_trial.rst
+fp-congestion-1 A,ff4bdb0 + old columns,global route (5 iterations),-70.7,-268698,,21577,,,flow view with scan_en free; 79% of overflow over row buffer 0
+fp-congestion-1 C,43bc633,global route (5 iterations),-68.6,-248383,,2359,,,flow view with scan_en free; columns sized by registers and logic
+place-1b,43bc633,detailed placement,-78.3,-2644,-16.7,,,,func view; repair still timed scan_en at the core period
 place-2,fc11c86,detailed placement,0.0,0.0,-17.7,,,20200,"func at the slow corner, ideal clocks, placement parasitics; worst paths solver and root counter"
 run1,ff4bdb0 with the floorplan of 3431ecb and blockages beyond a 5.4 um strip in each channel,global route (stopped),0.0,0.0,-70.5,9619 after 10 iterations,,,setup and hold after the tree; 13267 hold buffers; see run1_global_route.rst
 run2,ff4bdb0 + 43bc633 floorplan + a0e06cf stages,detailed route (stopped in pass 1),-0.1,-0.1,-83.9,0,47326 after pass 0,22150,"13,920 hold buffers; setup on global routes, hold after the tree; see run2_global_route.rst"
@@ -14,4 +14,8 @@ run4,ff4bdb0 + 43bc633 floorplan + ecaa5ce stages (M5 straps 4.896 um; gates bal
 run5,146a265 stages without the padding (registers in every row; M5 straps 9.792 um),global route (stopped in the incremental routing after timing repair),,,,0,,,"first global route 0 overflow in 935 s, 1,374,574 um (run 4: 1,323,836); repair 1,762 buffers; later incremental routing stripped clock rules round after round; see run6_route.rst"
 run6,4a45db8 stages (registers in every row; padding 1 site; M5 9.792 um; rise-edge balance; M2/M4 adjustment 0.20),detailed route (stopped in pass 1 of 30, no database),0.1,,5.0,0,52179 after pass 0,,"placement density p95 0.744 (run 4 0.772); first global route did not converge at 0.25 (one track in the lane column's strap columns); 0 overflow at 0.20, 1,417,267 um; setup and hold at global route; router pass 0 worse than run 4 (41,902); see run6_route.rst"
 run7-a,run 6 stages with the M5 VDD and VSS straps half a pitch apart,global placement (diverged twice),,,,,,,"GPL-0305 (RePlAce diverged) in the routability phase, twice; not pursued"
-run7,run 6 stages up to scan + flow/clock_trunk.tcl in the tree stage (one tree; -dont_use_dummy_load),global route,0.6,,0.0,0,,,"register arrival on global-route parasitics 348.6 to 525.1 ps, median 395.1 (run 6: 456.9 to 584.8, median 483.8); hold buffers 1,839 + 183 (run 6: 3,270 + 124); tree buffer input slew 264.5 ps at SS; see run6_route.rst"
+run7,2394ea2 stages to global route (run 6 placement + flow/clock_trunk.tcl); route stage of b56b225 (router to its own limit); finish with SKIP_ECO=1,GDS and whole sign-off,-160.8,-13385.3,-19.6,0,"0 router markers after 13 passes (53,645 after pass 0)",15574,"detailed routing 2 h 35 min at 13 threads, peak 44.2 GB; sign-off FAIL only on the stale routing, drc and lvs pending rows (0 markers, 0 shorts, 0 opens), slack, clocks (port skew 114.8 ps on 4 of 327) and electrical (471 slew pins at SS) open; global-route register arrivals 348.6 to 525.1 ps, hold buffers 1,839 + 183; see run7_route.rst"
+run7-eco-1,efe4bb4^ ECO in one session on run 7's routed database,ECO routing (stopped by the kernel),-160.8 before,-13429 before,-19.6 before,,,,"repair: 857 slew buffers, setup -103.6 to +0.35 ps, hold -74.1 to +3.0 ps with 175 buffers, port clocks 4 moved and 78 delay cells; OOM at 49.0 GB in detailed routing; see run7_route.rst"
+run7-eco-2,"efe4bb4 ECO in two sessions, routing keeps the block's wires",ECO routing (stopped),,,,,,,routing session alone 46.1 GB at 13 threads a fifth into pass 0; stopped by hand; see run7_route.rst
+run7-eco-3,"efe4bb4 routing session, 6 threads, MALLOC_ARENA_MAX=2",ECO routing (stopped by the kernel),,,,,,,"34.7 GB a tenth into pass 0, beside the sign-off run; see run7_route.rst"
+run7-eco-4,"efe4bb4 routing session, 13 threads, jemalloc",ECO routing (stopped),,,,,,,35.1 GB resident a tenth into pass 0; the routing session now starts from no wires (71dc7f4); see run7_route.rst

@@ -7,39 +7,49 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec of run 4, cells coloured by unit, row buffers flush south](doc/layout.png)
+![Routed porpoise_fec of run 7, cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of run 4 (stages of ecaa5ce).
-Every standard cell is coloured by its unit, which is taken from the register names and, for the synthesized
-logic, from the registers that the cell feeds. That run's detailed routing was stopped after three passes
-with 7,979 DRC markers. The block is not signed off.
+The picture is drawn by `flow/layout_picture.py` from the final database of run 7 (layout stages of 2394ea2,
+routed by the route stage of b56b225, finished without the ECO). Every standard cell is coloured by its unit,
+which is taken from the register names and, for the synthesized logic, from the registers that the cell feeds.
+Run 7's detailed routing converged to zero markers. The block is not signed off: setup, hold, port skew and
+slew miss on the extracted routed wires, since the ECO stage that repairs them has not completed.
 
 ## Targets and results
 
+Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
+stage of b56b225 (the router's own pass limit), and the finishing stages with `ECO_SETTINGS=SKIP_ECO=1`,
+since the ECO stage ran out of memory (runs/run7_route.rst). The figures below are those of its whole
+sign-off run build/signoff/run7b, at 71dc7f4 with the pending list of this change (`signoff run ... -D
+results=build/porpoise_fec/results/asap7/porpoise_fec/run7 --record`); an earlier whole run on the same
+database, build/signoff/run7 from `make signoff`, gave the same figures.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -97.9 ps at SS on extracted routed wires (83 ps of it clock skew, ungated launch to gated capture); 0.0 ps after the tree, +0.045 ps on global routes | run 4, sign-off |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | met at SS and TT; -9.1 ps at FF on 33 endpoints (row buffer address inputs), extracted routed wires | run 4, sign-off |
-| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 | run 4 |
-| detailed routing | no DRC marker | 7,979 router markers after three passes (stopped); 459 deck markers and 556 shorts in the GDS | run 4, sign-off |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 65.1 ps at SS; clock slew 39.0 ps at TT | run 4, sign-off |
-| slew | 320 ps | 156 pins over at SS (worst 584 ps) | run 4, sign-off |
-| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | run 4, sign-off |
-| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | run 4, sign-off |
-| starting utilization | 54% | 53.98% at the floorplan | run 4, own check |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -160.8 ps at SS on extracted routed wires (273 endpoints; a long routed net on an INVx1); output ports -105.5 ps; +0.6 ps at global route | run 7, sign-off |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +13.7 ps at SS, +1.8 ps at TT; -19.6 ps at FF on 84 endpoints, extracted routed wires | run 7, sign-off |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20) | run 7 |
+| detailed routing | no DRC marker | 0 router markers after 13 passes; no short or open in the GDS; no judged deck marker (the deck ran on 79 of 392 windows) | run 7, sign-off |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 114.8 ps at SS on 4 of 327 port registers; clock slew 51.8 ps at TT | run 7, sign-off |
+| slew | 320 ps | 471 pins over at SS (worst 821 ps) | run 7, sign-off |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | run 7, sign-off |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | run 7, sign-off |
+| starting utilization | 54% | 53.98% at the floorplan | run 7, own check |
 | outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | outline.py, fc11c86 |
-| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal on M8 or M9 | run 4, sign-off |
-| static IR drop | 3% per rail, 2 mW per macro | 0.92% VDD, 0.96% VSS at the bump points | run 4, sign-off |
-| power | recorded, no limit | 56.7 mW at SS on the workload, 19.3 mW of it in the row buffers | run 4, sign-off |
-| SLVT share | at most 28% of cells | 0.92% of the final cells | run 4, own check |
-| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um (detail-routed, markers left) | run 4, own check |
-| planned size | 100,000 cells | 81,269 synthesized cells, 17,501 flops, `MATCH_UNITS` = 4; 93,860 placed cells | run 4, sign-off |
-| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | b10065a bench, `--only bench,coverage,mutants`; CI |
+| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | run 7, sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | 1.59% VDD, 1.16% VSS at the bump points | run 7, sign-off |
+| power | recorded, no limit | 56.3 mW at SS on the workload, 19.3 mW of it in the row buffers | run 7, sign-off |
+| SLVT share | at most 28% of cells | 0.38% of the final cells | run 7, own check |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | run 7, own check |
+| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; 91,422 placed cells | run 7, sign-off |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | run 7, sign-off |
 
-The whole sign-off run on run 4's GDS (`make signoff` with `FLOW_VARIANT=run4`, folder build/signoff/run4)
-ended with SIGNOFF OPEN: 22 checks passed, and routing, drc, lvs, slack, clocks and electrical are open, each
-with its row in `signoff/pending`. Its figures are in `runs/signoff.csv`, and the comparison with run 3's
-whole run (SIGNOFF FAIL, before the pending rows were written) is in runs/run4_route.rst.
+The whole sign-off run build/signoff/run7b ended with SIGNOFF OPEN: 25 checks passed, and slack, clocks
+and electrical are open, each with its row in `signoff/pending`. The first whole run (build/signoff/run7)
+had failed routing, drc and lvs only on their pending rows, which nothing failed under any more; those
+rows were removed. The project's own checks of `make signoff` passed on run 7: four-state reset, slices,
+utilization, clock, SLVT share and scan shift (9 chains, 4,351 bits); the views are recorded in
+runs/run7_route.rst. `runs/signoff.csv` holds the recorded figures.
 
 ## Build and test
 
@@ -67,8 +77,10 @@ environment and enter the stage keys:
 
 - `ROUTE_SETTINGS` may set a pass limit for the router, e.g. `DETAILED_ROUTE_END_ITERATION=3` for a short
   run for the record. By default the router runs to its own limit (64 passes) or to zero markers.
-- `ECO_SETTINGS` gives the ECO's router passes (default `ECO_ROUTE_END_ITERATION=20`), or `SKIP_ECO=1`,
-  which passes the router's database on as it is.
+- `ECO_SETTINGS` gives the ECO's router pass limit (default `ECO_ROUTE_END_ITERATION=64`), or `SKIP_ECO=1`,
+  which passes the router's database on as it is. The ECO repairs the block on its extracted routed wires
+  in one session (`flow/eco.tcl`, with the port registers' clocks of `flow/port_clock.tcl`) and routes
+  the repaired block again from no wires in another (`flow/eco_route.tcl`).
 
 The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
 the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
@@ -102,33 +114,32 @@ slices, utilization, clock, SLVT share, scan shift and the views), and fails if 
 
 ## Open items
 
-The figures in the table come from run 4 (runs/run4_route.rst, stages of ecaa5ce), the last run that reached
-GDS and a whole sign-off run. The layout stages of the current checkout are those of run 6
-(runs/run6_route.rst), which has not reached GDS.
+Closed by run 7 (runs/run7_route.rst): detailed routing, drc and lvs. The router took run 7's placement to
+zero markers in 13 passes and 2 h 35 min at 13 threads (53,645 markers after the first pass, 11,057 after
+the third, 976 after the fourth); runs 3 and 4 had been stopped after their third pass. The GDS has no
+short and no open, and no deck marker outside the classes that stock blocks break too.
 
-- Detailed routing is not clean, and no router run has converged. Run 4 was stopped after three passes with
-  7,979 markers (41,902 after the first pass). Its markers sat three to five times as densely in the syndrome
-  and lane slices as elsewhere and rose with the signal-pin density. Run 6 spread each slice's registers over
-  every row of the slice, padded every cell by a site and halved the M5 straps. Its placement was the flattest
-  so far, but the router's first pass left 52,179 markers, with more wire and every M2 class higher. Its
-  routing was stopped in the second pass and wrote no database.
-- Global routing of the spread slices needed the horizontal M2 and M4 at an adjustment of 0.20: at 0.25 one
-  track of overflow stayed in the GCell columns of two M5 strap pairs in the lane column. With the VDD and VSS
-  straps of M5 half a pitch apart (run 7's first try), global placement diverged twice (GPL-0305).
-- The ECO stage (`flow/eco.tcl`) repairs slew, setup and hold on the extracted routed wires and routes the
-  changed nets again. On run 3's routed database its repair reached setup +0.02 ps and hold +3.0 ps before
-  routing. Its router pass and its end (fill, extraction, database) have not completed a run yet.
-- Setup misses by 97.9 ps at SS in run 4, 83 ps of it clock skew between an ungated launch and a gated
-  capture. About 60 ps of that comes from the 5% derates acting on two clock trees that share nothing below
-  the port, and 23.6 ps from wires. Hold misses by 9.1 ps at FF on 33 row-buffer address inputs.
-- core_clk port skew is 65.1 ps against 50 ps at SS (run 3: 79.1 ps). 156 pins miss the slew limit at SS
-  (run 3: 1,207). Up to run 4 the clock gates were balanced at the falling edge. Run 6 balances the rising
-  edge. The tree stage now joins the gates' tree to the
-  register tree and drops the builder's delay buffers (`flow/clock_trunk.tcl`, run 7). On global-route
-  parasitics that brought the median insertion from 483.8 to 395.1 ps and the hold buffers from 3,394 to
-  2,022, but the spread is still wider than the 50 ps port bound and one tree net's slew is 264.5 ps at SS.
-  It has not been routed yet.
-- The scan chains of runs 3 and 4, ordered by clock leaf, shifted correctly through each final netlist
+Still open, each with its row in `signoff/pending`:
+
+- Setup (-160.8 ps at SS, 273 endpoints), hold (-19.6 ps at FF, 84 endpoints) and slew (471 pins at SS) on
+  run 7's extracted routed wires. The global-route estimate met setup and hold; the routed nets carry 1.09
+  times the estimated wire capacitance in all, 1.11 to 1.16 times on nets over 20 um, and up to 3.4 times
+  on detoured nets, and the worst paths run through such nets on small drivers.
+- The ECO stage, which repairs these on the extracted block, has not completed a run. Its repair session
+  (`flow/eco.tcl`) ran twice on run 7: slew and capacitance 857 buffers, setup -103.6 to +0.35 ps, hold
+  -74.1 to +3.0 ps with 175 buffers, on the extracted parasitics before rerouting. Its routing kept the
+  block's wires and routed the changed nets, and the kernel stopped it twice for memory (49.0 GB in one
+  session; 46.1 GB at 13 threads and 34.7 GB at 6 threads within the first pass in a session of its own;
+  34.7 GB with jemalloc in place of the C library's allocator as well). The routing session
+  (`flow/eco_route.tcl`) now routes the repaired block again from no wires, as the route stage does (44.2
+  GB at its peak). That version has not run yet.
+- core_clk port skew 114.8 ps at SS on 4 of 327 port registers (run 4: 65.1 ps on 55), the buffer ports'
+  write data behind a clock gate and three buffer levels. `flow/port_clock.tcl`, in the ECO, measures the
+  same figures as sign-off and moves late port registers up the tree and delays early ones; on run 7 it
+  moved the 4 registers and placed 78 delay cells, but only the finished ECO will show the routed result.
+- The tree of run 7 (`flow/clock_trunk.tcl`): insertion 289 to 510 ps at SS (run 4: 370 to 541 ps), 3,359
+  tree cells, 12 levels, clock slew 51.8 ps at TT.
+- The scan chains of runs 3, 4 and 7, ordered by clock leaf, shifted correctly through each final netlist
   (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
   rests on the static timing (the shift mode of sign-off).
 - One mutant survives the standard draw (29 of 30 caught, 20 of 20 in the control draw, in a
