@@ -4,9 +4,9 @@
 # guides with the global-route stage's layer adjustments, then in detail from no wires, and fills and
 # writes 5_4_eco.odb, which the stage copies over 5_route.odb. The detailed router cannot keep the
 # wires of the routed block and route only the changed nets on this machine: with the block's wires
-# loaded it held 46.1 GB at 13 threads at a fifth of its first pass, and 34.7 GB at 6 threads at a
-# tenth, and was stopped by the kernel both times (run 7). From no wires it peaks at 44.2 GB at 13
-# threads, as the route stage does.
+# loaded it held 46.1 GB at 13 threads at a fifth of its first pass (stopped by hand before the
+# kernel would), and 34.7 GB at 6 threads at a tenth (stopped by the kernel), in run 7. From no wires
+# it peaks at 44.2 GB at 13 threads, as the route stage does.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_4_eco_placed.sdc
