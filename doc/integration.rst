@@ -7,8 +7,10 @@ top level needs to place, connect, clock, supply and time the copies without rea
 
 The figures below come from the views of run 4 (``FLOW_VARIANT=run4``, stages of ecaa5ce). That run's detailed
 routing was stopped after three passes with 7,979 router markers, and its sign-off run ended SIGNOFF OPEN, so
-the block is not signed off. Its wires and parasitics, and with them every timing figure here, will move when
-the routing is finished. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
+the block is not signed off. Run 7 has since routed to zero markers, and its views were written and passed
+their checks (runs/views_run7.rst), with the same pins; its timing still misses without the ECO, so the
+tables here stay at run 4 until a run completes the ECO. Every timing figure here will move then. The
+outline is frozen, and the pins and the M9 straps do not depend on the routing.
 
 Views
 -----
