@@ -119,8 +119,12 @@ setting                                         memory                          
 
 The allocator is not the cause: the router holds the routed block itself at this size. The routing
 session now removes every signal wire and routes the repaired block from no wires, with the router's own
-pass limit (71dc7f4), as the route stage does within 44.2 GB. That version has not run yet; it takes
-about as long as the route stage.
+pass limit (71dc7f4), as the route stage does within 44.2 GB. At the end of the session that version
+ran on the repaired placement of the second try (``5_4_eco_placed.odb``), at 13 threads, by hand with the
+stage's settings (log ``5_5_eco_route_full.log``): ``eco route: wires of 90820 nets removed``, global
+route 1,430,426 um, and a first pass of 51,596 markers in 24:47 with a peak of 40.4 GB (the route stage:
+53,645 in 28:36, 38.7 GB). It was stopped in its second pass when the session ended, so the ECO has still
+not completed a run; a complete one takes about as long as the route stage (2 h 35 min).
 
 Sign-off of the router's database
 ---------------------------------
@@ -176,3 +180,13 @@ route and 47.3 fF extracted (14.0 fF on placement estimates). The global-route s
 violations, 1,585 buffers) before its last incremental routing and its timing repair, and no slew repair
 follows them. Two causes for the next run, neither of which this run tested: a slew repair at the end of
 the global-route stage, and global-route parasitics scaled to the extraction (about 1.15 on long nets).
+
+Next
+----
+
+- Run the ECO stage to its end on run 7 (``make finish FLOW_VARIANT=run7``: repair session about 15
+  minutes, routing from no wires about 2 h 35 min, then the finishing stages) and the whole sign-off; this
+  is the first ECO that fits in memory and the first routed result of the port-register step.
+- Then, for a run of its own: a slew repair at the end of the global-route stage, after its last
+  incremental routing, and global-route parasitics scaled towards the extraction, so that the routed block
+  needs less of the ECO.

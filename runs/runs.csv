@@ -19,3 +19,4 @@ run7-eco-1,efe4bb4^ ECO in one session on run 7's routed database,ECO routing (s
 run7-eco-2,"efe4bb4 ECO in two sessions, routing keeps the block's wires",ECO routing (stopped),,,,,,,routing session alone 46.1 GB at 13 threads a fifth into pass 0; stopped by hand; see run7_route.rst
 run7-eco-3,"efe4bb4 routing session, 6 threads, MALLOC_ARENA_MAX=2",ECO routing (stopped by the kernel),,,,,,,"34.7 GB a tenth into pass 0, beside the sign-off run; see run7_route.rst"
 run7-eco-4,"efe4bb4 routing session, 13 threads, jemalloc",ECO routing (stopped),,,,,,,35.1 GB resident a tenth into pass 0; the routing session now starts from no wires (71dc7f4); see run7_route.rst
+run7-eco-5,"04582cc routing session (from no wires) on run 7's repaired placement, 13 threads",ECO detailed route (stopped at the start of pass 1),,,,,51596 after pass 0,,"wires of 90,820 nets removed; global route 1,430,426 um; pass 0 in 24:47, peak 40.4 GB (route stage: 53,645 in 28:36, 38.7 GB); stopped at the end of the session; see run7_route.rst"

@@ -132,7 +132,8 @@ Still open, each with its row in `signoff/pending`:
   session; 46.1 GB at 13 threads and 34.7 GB at 6 threads within the first pass in a session of its own;
   34.7 GB with jemalloc in place of the C library's allocator as well). The routing session
   (`flow/eco_route.tcl`) now routes the repaired block again from no wires, as the route stage does (44.2
-  GB at its peak). That version has not run yet.
+  GB at its peak). On run 7 its first pass left 51,596 markers in 24:47 within 40.4 GB, and it was stopped
+  in its second pass at the end of the session, so the ECO has not completed a run.
 - core_clk port skew 114.8 ps at SS on 4 of 327 port registers (run 4: 65.1 ps on 55), the buffer ports'
   write data behind a clock gate and three buffer levels. `flow/port_clock.tcl`, in the ECO, measures the
   same figures as sign-off and moves late port registers up the tree and delays early ones; on run 7 it
