@@ -44,11 +44,27 @@ eco_report before
 source flow/port_clock.tcl
 port_clock::report before
 
-# cells as routed
+# cells as routed, and each net's pins
 set block [ord::get_db_block]
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [eco_pins $net]
+  }
 }
 
 remove_fillers
@@ -59,8 +75,11 @@ set clock_nets [port_clock::balance]
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 3 -allow_setup_violations
+# The routing session keeps the guides of every net that this session leaves routed, so the
+# routed wires come back close to those extracted here; the margins cover the difference that is
+# left (within 7 ps of slack on an ECO of that kind, as the sign-off tool's notes on closing give).
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 8 -allow_setup_violations
 
 # only new and resized cells move in legalisation
 proc eco_unchanged {routed inst} {
@@ -111,6 +130,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and of every net whose pins changed otherwise (a buffer removed by the repairs joins two nets)
+set repinned 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [eco_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
+puts "eco: $repinned more nets whose pins changed"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
