@@ -9,47 +9,47 @@ as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, 
 
 ![Routed porpoise_fec of run 7, cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of run 7 (layout stages of 2394ea2,
-routed by the route stage of b56b225, finished without the ECO). Every standard cell is coloured by its unit,
-which is taken from the register names and, for the synthesized logic, from the registers that the cell feeds.
-Run 7's detailed routing converged to zero markers. The block is not signed off: setup, hold, port skew and
-slew miss on the extracted routed wires, since the ECO stage that repairs them has not completed.
+The picture is drawn by `flow/layout_picture.py` from the final database of run 7 with the ECO (layout stages
+of 2394ea2, routed by the route stage of b56b225, ECO of 0299085). Every standard cell is coloured by its
+unit, which is taken from the register names and, for the synthesized logic, from the registers that the
+cell feeds. The block is routed to zero markers with no short or open, but it is not signed off: setup,
+hold, port skew, clock slew and slew still miss on the extracted routed wires (runs/run7_eco.rst).
 
 ## Targets and results
 
 Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
-stage of b56b225 (the router's own pass limit), and the finishing stages with `ECO_SETTINGS=SKIP_ECO=1`,
-since the ECO stage ran out of memory (runs/run7_route.rst). The figures below are those of its whole
-sign-off run build/signoff/run7b, at 71dc7f4 with the pending list of this change (`signoff run ... -D
-results=build/porpoise_fec/results/asap7/porpoise_fec/run7 --record`); an earlier whole run on the same
-database, build/signoff/run7 from `make signoff`, gave the same figures.
+stage of b56b225 (the router's own pass limit), and the ECO stage of 0299085, which repairs the routed block
+on its extraction and routes it again (runs/run7_eco.rst). The figures below are those of its whole
+sign-off run build/signoff/run7e (`make signoff FLOW_VARIANT=run7 SIGNOFF_FLAGS=--record
+SIGNOFF_OUT=build/signoff/run7e` at 0299085); the column "before the ECO" gives run 7's figures without
+the ECO (build/signoff/run7b, runs/run7_route.rst).
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -160.8 ps at SS on extracted routed wires (273 endpoints; a long routed net on an INVx1); output ports -105.5 ps; +0.6 ps at global route | run 7, sign-off |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | +13.7 ps at SS, +1.8 ps at TT; -19.6 ps at FF on 84 endpoints, extracted routed wires | run 7, sign-off |
-| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20) | run 7 |
-| detailed routing | no DRC marker | 0 router markers after 13 passes; no short or open in the GDS; no judged deck marker (the deck ran on 79 of 392 windows) | run 7, sign-off |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 114.8 ps at SS on 4 of 327 port registers; clock slew 51.8 ps at TT | run 7, sign-off |
-| slew | 320 ps | 471 pins over at SS (worst 821 ps) | run 7, sign-off |
-| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | run 7, sign-off |
-| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | run 7, sign-off |
-| starting utilization | 54% | 53.98% at the floorplan | run 7, own check |
-| outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | outline.py, fc11c86 |
-| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | run 7, sign-off |
-| static IR drop | 3% per rail, 2 mW per macro | 1.59% VDD, 1.16% VSS at the bump points | run 7, sign-off |
-| power | recorded, no limit | 56.3 mW at SS on the workload, 19.3 mW of it in the row buffers | run 7, sign-off |
-| SLVT share | at most 28% of cells | 0.38% of the final cells | run 7, own check |
-| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | run 7, own check |
-| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; 91,422 placed cells | run 7, sign-off |
-| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | run 7, sign-off |
+| Target | Specification | Result | Before the ECO | Run |
+|---|---|---|---|---|
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -87.1 ps at SS on extracted routed wires (40 endpoints); output ports -7.4 ps (1 of 225) | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7, sign-off |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | -11.5 ps at SS (1 endpoint), -13.0 ps at TT (6), -46.1 ps at FF (99) | +13.7 ps at SS; -19.6 ps at FF (84) | run 7, sign-off |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20), in the route stage and in the ECO | 0 | run 7 |
+| detailed routing | no DRC marker | 0 router markers after 33 passes of the ECO's routing; no short or open in the GDS; no judged deck marker (the deck ran on 79 of 392 windows) | 0 markers after 13 passes | run 7, sign-off |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 72.9 ps at SS on 3 of 327 port registers; clock slew 111.2 ps at TT on 13 pins | 114.8 ps on 4; 51.8 ps | run 7, sign-off |
+| slew | 320 ps | 87 pins over at SS (worst 611 ps) | 471 pins (worst 821 ps) | run 7, sign-off |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, sign-off |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same | run 7, sign-off |
+| starting utilization | 54% | 53.98% at the floorplan | same | run 7, own check |
+| outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | same | outline.py, fc11c86 |
+| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | same | run 7, sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | 1.71% VDD, 1.17% VSS at the bump points | 1.59%, 1.16% | run 7, sign-off |
+| power | recorded, no limit | 56.6 mW at SS on the workload, 19.3 mW of it in the row buffers | 56.3 mW | run 7, sign-off |
+| SLVT share | at most 28% of cells | 1.11% of the final cells (1,033 of 92,790) | 0.38% | run 7, own check |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | same | run 7, own check |
+| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,678 um2 after the ECO | 15,574 um2 | run 7, sign-off |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, sign-off |
 
-The whole sign-off run build/signoff/run7b ended with SIGNOFF OPEN: 25 checks passed, and slack, clocks
-and electrical are open, each with its row in `signoff/pending`. The first whole run (build/signoff/run7)
-had failed routing, drc and lvs only on their pending rows, which nothing failed under any more; those
-rows were removed. The project's own checks of `make signoff` passed on run 7: four-state reset, slices,
-utilization, clock, SLVT share and scan shift (9 chains, 4,351 bits); the views are recorded in
-runs/run7_route.rst. `runs/signoff.csv` holds the recorded figures.
+The whole sign-off run build/signoff/run7e ended with SIGNOFF OPEN: 25 checks passed (routing, drc and
+lvs among them), and slack, clocks and electrical are open, each with its row in `signoff/pending`. The
+project's own checks of that `make signoff` on run 7 with the ECO: four-state reset, slices (11,792
+registers, largest move 0.000 um), utilization 53.98%, clock (core_clk 17,379 sinks, 3,437 tree cells 12
+deep, insertion 288 to 572 ps at SS) and SLVT share (1.11%) passed; scan shift and the views are given in
+runs/run7_eco.rst. `runs/signoff.csv` holds the recorded figures.
 
 ## Build and test
 
@@ -80,11 +80,13 @@ environment and enter the stage keys:
 - `ECO_SETTINGS` gives the ECO's router pass limit (default `ECO_ROUTE_END_ITERATION=64`), or `SKIP_ECO=1`,
   which passes the router's database on as it is. The ECO repairs the block on its extracted routed wires
   in one session (`flow/eco.tcl`, with the port registers' clocks of `flow/port_clock.tcl`) and routes
-  the repaired block again from no wires in another (`flow/eco_route.tcl`).
+  the repaired block again from no wires in another (`flow/eco_route.tcl`), where every net that the
+  repair left routed keeps its own global routes.
 
 The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
 the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
-43 GB at 13 threads, so it runs alone on a 48 GB machine.
+44 GB at 13 threads in the route stage and at 48.7 GB in the ECO (run 7), so it runs alone, and a 48 GB
+machine needs swap space for the ECO (run 7's ECO ran with a swap file of 16 GB).
 
 `make views` writes the hand-off views after `make finish` (GDS, LEF abstract, netlist, SPEF, SDC of both
 modes, SS and FF Liberty models, pin map and slice placement) to `build/porpoise_fec/views/<variant>`, and
@@ -114,30 +116,33 @@ slices, utilization, clock, SLVT share, scan shift and the views), and fails if 
 
 ## Open items
 
-Closed by run 7 (runs/run7_route.rst): detailed routing, drc and lvs. The router took run 7's placement to
-zero markers in 13 passes and 2 h 35 min at 13 threads (53,645 markers after the first pass, 11,057 after
-the third, 976 after the fourth); runs 3 and 4 had been stopped after their third pass. The GDS has no
-short and no open, and no deck marker outside the classes that stock blocks break too.
+Closed by run 7 (runs/run7_route.rst, runs/run7_eco.rst): detailed routing, drc and lvs. The route stage
+took run 7's placement to zero markers in 13 passes (2 h 35 min at 13 threads), and the ECO's routing
+took the repaired block to zero markers again in 33 passes (3 h 27 min). The GDS has no short and no
+open, and no deck marker outside the classes that stock blocks break too.
 
 Still open, each with its row in `signoff/pending`:
 
-- Setup (-160.8 ps at SS, 273 endpoints), hold (-19.6 ps at FF, 84 endpoints) and slew (471 pins at SS) on
-  run 7's extracted routed wires. The global-route estimate met setup and hold; the routed nets carry 1.09
-  times the estimated wire capacitance in all, 1.11 to 1.16 times on nets over 20 um, and up to 3.4 times
-  on detoured nets, and the worst paths run through such nets on small drivers.
-- The ECO stage, which repairs these on the extracted block, has not completed a run. Its repair session
-  (`flow/eco.tcl`) ran twice on run 7: slew and capacitance 857 buffers, setup -103.6 to +0.35 ps, hold
-  -74.1 to +3.0 ps with 175 buffers, on the extracted parasitics before rerouting. Its routing kept the
-  block's wires and routed the changed nets, and the kernel stopped it twice for memory (49.0 GB in one
-  session; 46.1 GB at 13 threads and 34.7 GB at 6 threads within the first pass in a session of its own;
-  34.7 GB with jemalloc in place of the C library's allocator as well). The routing session
-  (`flow/eco_route.tcl`) now routes the repaired block again from no wires, as the route stage does (44.2
-  GB at its peak). On run 7 its first pass left 51,596 markers in 24:47 within 40.4 GB, and it was stopped
-  in its second pass at the end of the session, so the ECO has not completed a run.
-- core_clk port skew 114.8 ps at SS on 4 of 327 port registers (run 4: 65.1 ps on 55), the buffer ports'
-  write data behind a clock gate and three buffer levels. `flow/port_clock.tcl`, in the ECO, measures the
-  same figures as sign-off and moves late port registers up the tree and delays early ones; on run 7 it
-  moved the 4 registers and placed 78 delay cells, but only the finished ECO will show the routed result.
+- Setup (-87.1 ps at SS, 40 endpoints), hold (-46.1 ps at FF, 99 endpoints; -11.5 ps at SS) and slew (87
+  pins at SS) on run 7's extracted routed wires after the ECO of 0299085; before it, -160.8 ps, -19.6 ps
+  and 471 pins. The ECO's repair session timed every net that it created without wires, since it read the
+  extraction alone (EST-0027): the worst setup path runs through three of its buffers, whose nets routed
+  at 20 to 22 fF, and it had seen +10.1 ps there. Its hold repair and legalisation also gave back 27 ps of
+  setup, which it did not report. The next ECO is to time the nets that it creates or changes on placement
+  estimates, with the other nets on the extraction, and to report its slack after legalisation; four
+  trials of that on run 7 stopped early (runs/run7_eco.rst), so the ECO stage is unchanged in this
+  commit.
+- The ECO runs in two sessions: the repair (about 15 minutes), then the routing of the repaired block from
+  no wires, in which every net that the repair left routed gets back its own global routes (a fresh
+  global route gave a third of them other ones). Routing from no wires with the block's wires not loaded
+  is what fits the machine: runs that kept the wires were stopped by the kernel at 46 to 49 GB (session
+  5). The ECO's router peaked at 48.7 GB resident on run 7, with a 16 GB swap file added to the machine.
+- core_clk port skew 72.9 ps at SS on 3 of 327 port registers, and clock-pin slew 111.2 ps at TT on 13
+  pins, after the ECO's port-register step (`flow/port_clock.tcl`, attempt 2 of the clocks class). It moved
+  the 4 late early-write registers onto the output net of their clock gate, 100 um away from one of them,
+  and that net's wire made the whole gated branch slower (the FF hold misses are on it too). Attempt 1 (one
+  tree, run 7 without the ECO) gave 114.8 ps on 4 registers with the slew met. Attempt 3 is planned as a
+  clock gate of their own beside the late registers.
 - The tree of run 7 (`flow/clock_trunk.tcl`): insertion 289 to 510 ps at SS (run 4: 370 to 541 ps), 3,359
   tree cells, 12 levels, clock slew 51.8 ps at TT.
 - The scan chains of runs 3, 4 and 7, ordered by clock leaf, shifted correctly through each final netlist
