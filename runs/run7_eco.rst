@@ -108,7 +108,8 @@ rules that stock blocks break too; 79 of 392 windows); lvs ``0 shorts``, ``0 of 
 four-state reset, slices (11,792 registers, largest move 0.000 um), utilization 53.98%, clock (core_clk
 17,379 sinks, 3,437 tree cells 12 deep, insertion 288 to 572 ps at SS and 178 to 377 ps at FF), SLVT share
 1.11% (1,033 of 92,790 cells; 0.38% before the ECO, whose setup repair moved 263 cells to a faster Vt) and
-scan shift (9 chains, 4,351 bits).
+scan shift (9 chains, 4,351 bits). Its views step failed, for a cause outside the views (see Views), and
+``make signoff`` reported ``failed: views``.
 
 =======================  =================================  =================================
 figure                   run 7 without the ECO (run7b)      run 7 with the ECO (run7e)
@@ -126,6 +127,25 @@ clock-pin slew, TT       51.8 ps                            111.2 ps, 13 of 17,5
 
 The flow's own final report (``6_corners.rpt``, which reads the SPEF at each corner) gives the same
 slack: setup -87.1 ps and hold -11.5 ps at the slow corner, hold -46.1 ps at the fast one.
+
+Views
+-----
+
+``make views-only FLOW_VARIANT=run7`` wrote the hand-off views of the ECO's database (the ``views`` step of
+the ``make signoff`` above had stopped instead: flow/eco.tcl was being edited for the trials below, so make
+saw a new ECO key and ran the repair session of the edit, which stopped with EST-0104; the stamps of
+0299085's ECO and finish were then written back, since their results were those of that ECO). Every view
+check passed, and the pin map is the same as before the ECO (no line differs)::
+
+   abstract: build/porpoise_fec/views/run7/porpoise_fec.lef passed: outline 274.752 x 139.860 um, 181 east, 72 north, 22 south, 129 west signal pins, supplies on M9, obstructions on M1 to M9
+   model build/porpoise_fec/views/run7/porpoise_fec_SS.lib: 406 pins, 1158 arc tables compared, tolerance 1.0 ps
+   core_clk rising edge latency to the registers, ps: min 295.5, mean 348.6, max 535.2 (derated 280.7, 348.9, 562.0)
+   model build/porpoise_fec/views/run7/porpoise_fec_FF.lib: 406 pins, 1158 arc tables compared, tolerance 1.0 ps
+   core_clk rising edge latency to the registers, ps: min 183.0, mean 222.2, max 354.7 (derated 173.8, 222.4, 372.4)
+   sdc_check: build/porpoise_fec/views/run7/porpoise_fec_func.sdc reads without a warning and writes back the same 1237 lines
+
+Before the ECO the SS model gave core_clk 296.3, 347.8 and 475.5 ps (runs/views_run7.rst); the latest
+register is now 59.7 ps later, on the early-write branch.
 
 Why the ECO missed what it had repaired
 ---------------------------------------

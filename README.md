@@ -48,8 +48,10 @@ The whole sign-off run build/signoff/run7e ended with SIGNOFF OPEN: 25 checks pa
 lvs among them), and slack, clocks and electrical are open, each with its row in `signoff/pending`. The
 project's own checks of that `make signoff` on run 7 with the ECO: four-state reset, slices (11,792
 registers, largest move 0.000 um), utilization 53.98%, clock (core_clk 17,379 sinks, 3,437 tree cells 12
-deep, insertion 288 to 572 ps at SS) and SLVT share (1.11%) passed; scan shift and the views are given in
-runs/run7_eco.rst. `runs/signoff.csv` holds the recorded figures.
+deep, insertion 288 to 572 ps at SS), SLVT share (1.11%) and scan shift (9 chains) passed. Its views step
+failed because flow/eco.tcl was being edited for trials during the run, which gave make a new ECO key; the
+views were then written by `make views-only FLOW_VARIANT=run7` and every view check passed
+(runs/run7_eco.rst). `runs/signoff.csv` holds the recorded figures.
 
 ## Build and test
 
