@@ -171,9 +171,13 @@ read from the sign-off paths:
   the whole early-write branch later. The FF hold misses are on that branch: ``fe_data[52]`` to
   ``early_write_data[52]`` sees +23.6 ps in the session's view and -46.1 ps signed off; at FF its capture
   clock reaches the register at 368.7 ps, the launching register's at 181.3 ps. On the capture side the
-  gate takes 64.1 ps into 33.5 fF, and the stage before it, ``clkbuf_leaf_3_core_clk`` with the wire from
-  ``clkbuf_2_0_0_core_clk``, 139.8 ps; what makes that stage so slow is not traced yet (the net was not
-  one that the port-register step changed).
+  gate takes 64.1 ps into 33.5 fF (its output net now carries 30.5 fF of wire, out to registers at (43,
+  119), (84, 5) and (143, 36) um), and the stage before it, ``clkbuf_leaf_3_core_clk`` with the wire from
+  ``clkbuf_2_0_0_core_clk``, 139.8 ps. That wire is the tree's own: one BUFx12 drives 7 leaf buffers from
+  x 37 to 141 um over 52.7 fF of wire, and at FF the wire to ``clkbuf_leaf_3_core_clk/A`` takes 99.6 ps and
+  arrives with a 298.6 ps slew (a session on ``6_final.odb`` with ``6_final.spef``, ``report_checks
+  -format full_clock_expanded``). The port-register step did not change that net; whether its routing
+  was as slow before the ECO was not compared.
 
 A trial on run 7's router database showed the way out for the first cause: with ``estimate_parasitics
 -placement`` before ``read_spef``, the nets in the SPEF keep their extracted parasitics (setup -160.8 ps
@@ -229,6 +233,8 @@ Next
   extraction where the comparison of run 7 supports it (1.26 times placement estimates overall).
 - The clocks class, attempt 3: the late early-write registers get a clock gate of their own beside them,
   driven by the same enable, instead of a long branch of their gate's output net; the port-register step
-  no longer moves registers onto an upper net.
+  no longer moves registers onto an upper net. The tree's level-2 net ``clknet_2_0_0_core_clk`` (52.7 fF
+  of wire on one BUFx12, 298.6 ps of slew at the far leaf at FF) is split or buffered in the clock
+  stage, which the route stage's keys will carry into a new routing.
 - Then the ECO runs again on run 7's router database (about 4 hours with its routing), and the whole
   sign-off; the release checkout continues from its global-route stage.
