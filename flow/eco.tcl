@@ -1,54 +1,38 @@
-# ECO on the routed block: port register clocks, slew, hold and setup repaired on extracted
-# parasitics.
+# ECO on the routed block, second session: slew, hold and setup repaired on extracted parasitics.
 #
-# Reads 5_route_drt.odb (the detailed router's database, fill included, kept by the route stage)
-# and writes 5_4_eco_placed.odb, which flow/eco_route.tcl routes again in a session of its own: the
-# router alone peaks near 44 GB, and with this session's design, extraction and timing loaded as
-# well the first ECO of run 7 was stopped by the kernel at 49 GB. Global routing is not resumed
-# incrementally: on a database read from disk, repair_timing under `global_route
+# Reads 5_3_eco_ported.odb (the router's database with the port register clocks of
+# flow/eco_ports.tcl) and writes 5_4_eco_placed.odb, which flow/eco_route.tcl routes again in a
+# session of its own: the router alone peaks near 44 GB, and with this session's design, extraction
+# and timing loaded as well the first ECO of run 7 was stopped by the kernel at 49 GB. Global routing
+# is not resumed incrementally: on a database read from disk, repair_timing under `global_route
 # -start_incremental` stopped with GRT-0703 at the first move (run 3). The cells are repaired on the
 # extracted parasitics instead, and the wires of every net on a new, resized or moved cell, or whose
 # pins changed, are removed here, so that the database written is consistent as it stands.
+#
+# Every net is first estimated from placement and the extraction is read over that, so that the
+# routed nets are timed on their extracted wires and every net without wires (the port-register
+# step's clock nets, and each net that the repairs create) on a placement estimate. Read from the
+# extraction alone, run 7's first ECO timed its new nets with no wire at all (EST-0027): the session
+# saw +10.1 ps of setup where sign-off found -87.1 ps through three of its new buffers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route_drt.sdc
+load_design 5_3_eco_ported.odb 5_3_eco_ported.sdc
+source flow/eco_common.tcl
+eco_constraints
 
-set ::clock_tree_built 1
-read_sdc $::env(PORPOISE_SDC)
-source flow/test_inputs.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-# slice registers are FIRM and keep their size (as in the global-route stage)
-set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}
-
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
-
-proc eco_report {label} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "eco %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-  }
-  report_tns
-}
-
-eco_extract 5_4_eco_before
-eco_report before
+estimate_parasitics -placement
+eco_extract 5_4_eco_ported
+eco_report ported
 source flow/port_clock.tcl
-port_clock::report before
+port_clock::report ported
 
-# cells as routed, and each net's pins
+# cells as routed (the port-register step's new cells are not), and each net's pins
 set block [ord::get_db_block]
 set routed [dict create]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![string match port_clock_* [$inst getName]]} {
+    dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
 }
 proc eco_pins {net} {
   set pins {}
@@ -69,9 +53,6 @@ foreach net [$block getNets] {
 
 remove_fillers
 
-# port registers to the mean clock arrival (flow/port_clock.tcl), before the repairs time them
-set clock_nets [port_clock::balance]
-
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -79,7 +60,25 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # routed wires come back close to those extracted here; the margins cover the difference that is
 # left (within 7 ps of slack on an ECO of that kind, as the sign-off tool's notes on closing give).
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+eco_report setup
+# hold within the setup margin first; what is left then at the cost of setup, which a second setup
+# repair takes back where it can without removing buffers (the hold buffers among them). In run 7's
+# first ECO a single hold repair with -allow_setup_violations and the legalisation gave back 27 ps
+# of setup that the session never reported.
+repair_timing -hold -hold_margin 8
+eco_report hold
+set hold_left 0
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    set hold_left 1
+  }
+}
+if {$hold_left} {
+  repair_timing -hold -hold_margin 8 -allow_setup_violations
+  eco_report hold_allowing_setup
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  eco_report setup_again
+}
 
 # only new and resized cells move in legalisation
 proc eco_unchanged {routed inst} {
@@ -111,12 +110,10 @@ foreach inst $released {
   $inst setPlacementStatus FIRM
 }
 check_placement -verbose
+eco_report after
 
 # wires of every net on a new, resized or moved cell are routed again
 set touched [dict create]
-foreach net $clock_nets {
-  dict set touched [$net getName] $net
-}
 set changed 0
 foreach inst [$block getInsts] {
   if {[eco_unchanged $routed $inst]} {

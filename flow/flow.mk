@@ -77,7 +77,7 @@ ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 # the ECO routes the repaired block again from no wires, with the router's own pass limit; with
 # SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco.tcl flow/eco_route.tcl flow/port_clock.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_route.tcl flow/port_clock.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
 .PHONY: scan cts global_route route eco finish
@@ -119,6 +119,7 @@ ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
 	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
 else
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_eco_ports
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -6,6 +6,10 @@
 # up to 50 ps (runs 3 and 4), so the port registers are set again here, in the ECO on the routed
 # block: an early register gets delay buffers in front of its clock pin; a late one is moved up the
 # tree, above its leaf buffers but never above a clock gate, and delayed from there to the mean.
+# A late register below a clock gate gets a copy of that gate of its own, placed beside it, with the
+# gate's enable and test-enable nets and its clock from a nearby ungated net of the tree that reaches
+# the register at the mean (clocks attempt 3; run 7's ECO had moved such registers onto the gate's
+# output net, whose wire then ran 100 um to them and broke the clock-pin slew limit).
 #
 # Arrivals and the mean are those of the port budgets (::clock_arrival in the constraints): the
 # midpoint of early and late latency of each register's active edge, at each corner.
@@ -18,6 +22,10 @@ namespace eval port_clock {
   # the delay cell's delay into one register clock pin at the slow corner (seconds)
   variable step 18e-12
   variable most_buffers 6
+  # the copied gate's delay from its clock pin to one register clock pin at the slow corner (seconds),
+  # and the furthest that its clock source may be from the register (um)
+  variable gate_step 40e-12
+  variable gate_reach 20.0
   # ports that carry no data in the functional mode
   variable quiet_ports {scan_en test_mode}
 }
@@ -160,6 +168,124 @@ proc port_clock::delay {register count touched_var} {
   }
 }
 
+# the clock gate above a clock net, through buffers only; NULL for a net that buffers alone join to
+# the clock port, and "other" for one behind any other cell
+proc port_clock::gate_above {net} {
+  while {1} {
+    set driver [driver $net]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        return NULL
+      }
+      return other
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# the tree's ungated nets, each with the input pins that it drives: {net {iterm ...}}
+proc port_clock::ungated_nets {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[gate_above $net] ne "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {![$iterm isOutputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {[llength $sinks] > 0} {
+      dict set found [$net getName] [list $net $sinks]
+    }
+  }
+  return $found
+}
+
+# the ungated net whose sink nearest to a register, plus the copied gate, reaches it closest to the
+# mean without being later than the target allows: {net arrival distance}, or {} if none is in reach
+proc port_clock::gate_source {register ungated mean corner} {
+  variable gate_step
+  variable gate_reach
+  variable target
+  lassign [$register getLocation] rx ry
+  set best {}
+  set best_error 1.0
+  dict for {name entry} $ungated {
+    lassign $entry net sinks
+    set nearest {}
+    set nearest_distance 1e9
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $rx) + abs($y - $ry)) / 1000.0}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $iterm
+      }
+    }
+    if {$nearest_distance > $gate_reach} {
+      continue
+    }
+    set inst [$nearest getInst]
+    set arrival [expr {[rise_at $inst [[$nearest getMTerm] getName] $corner] + $gate_step}]
+    if {$arrival - $mean > $target} {
+      continue
+    }
+    set error [expr {abs($arrival - $mean)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $arrival $nearest_distance]
+    }
+  }
+  return $best
+}
+
+# a copy of a clock gate beside a register, clocked from the given net, driving the register alone
+proc port_clock::copy_gate {gate register source touched_var} {
+  upvar 1 $touched_var touched
+  variable serial
+  lassign [$register getLocation] x y
+  set name port_clock_gate_[incr serial]
+  set copy [new_buffer [$gate getMaster] $name $x $y]
+  foreach iterm [$gate getITerms] {
+    set mterm [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || $mterm eq "CLK"} {
+      continue
+    }
+    [$copy findITerm $mterm] connect $net
+  }
+  [$copy findITerm CLK] connect $source
+  set output [new_net ${name}_net]
+  $output setSigType CLOCK
+  set clk [$register findITerm CLK]
+  set old [$clk getNet]
+  $clk disconnect
+  [$copy findITerm GCLK] connect $output
+  $clk connect $output
+  dict set touched [$old getName] $old
+  dict set touched [$source getName] $source
+  dict set touched [$output getName] $output
+}
+
 # Moves the late port registers up the tree and delays the early ones. Returns the nets whose
 # wires no longer match their pins, which the ECO routes again with those of its new cells.
 proc port_clock::balance {} {
@@ -190,6 +316,41 @@ proc port_clock::balance {} {
   }
   set moved 0
   set unmoved 0
+  set copied 0
+  # late registers below a clock gate: a copy of the gate of their own, clocked from a nearby
+  # ungated net
+  set ungated {}
+  dict for {leaf_name group} $late {
+    set gate [gate_above [[[lindex $group 0] findITerm CLK] getNet]]
+    if {$gate in {NULL other}} {
+      continue
+    }
+    if {$ungated eq {}} {
+      set ungated [ungated_nets]
+    }
+    set left {}
+    foreach register $group {
+      set source [gate_source $register $ungated $mean $corner]
+      if {$source eq {}} {
+        lappend left $register
+        continue
+      }
+      lassign $source net arrival distance
+      puts [format "port clock: %s gets a copy of %s clocked from %s (%.1f um away), about %.1f ps" \
+        [$register getName] [$gate getName] [$net getName] $distance [expr {$arrival * 1e12}]]
+      copy_gate $gate $register $net touched
+      incr copied
+      set short [expr {$mean - $arrival}]
+      if {$short > $target} {
+        lappend early [list $register $short]
+      }
+    }
+    if {[llength $left] > 0} {
+      dict set late $leaf_name $left
+    } else {
+      dict unset late $leaf_name
+    }
+  }
   dict for {leaf_name group} $late {
     # up through the leaf buffers, never above a clock gate, to the first net that reaches the
     # group's place no later than the mean and the target allow
@@ -238,7 +399,7 @@ proc port_clock::balance {} {
       incr buffers $count
     }
   }
-  puts [format "port clock: mean %.1f ps at %s; %d late registers moved up, %d left (no buffer above them), %d delay buffers" \
-    [expr {$mean * 1e12}] $corner $moved $unmoved $buffers]
+  puts [format "port clock: mean %.1f ps at %s; %d late registers with a gate of their own, %d moved up, %d left (no buffer above them), %d delay buffers" \
+    [expr {$mean * 1e12}] $corner $copied $moved $unmoved $buffers]
   return [dict values $touched]
 }

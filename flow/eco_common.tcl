@@ -1,0 +1,31 @@
+# Procedures that the ECO's sessions share (flow/eco_ports.tcl, flow/eco.tcl).
+
+# extraction of the block's wires, written as RESULTS_DIR/NAME.spef and read at every corner
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  report_tns
+}
+
+# constraints of the repair sessions
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(PORPOISE_SDC)
+  source flow/test_inputs.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  # slice registers are FIRM and keep their size (as in the global-route stage)
+  set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}
+}
