@@ -7,12 +7,12 @@ top level needs to place, connect, clock, supply and time the copies without rea
 
 The figures below come from the views of run 4 (``FLOW_VARIANT=run4``, stages of ecaa5ce). That run's detailed
 routing was stopped after three passes with 7,979 router markers, and its sign-off run ended SIGNOFF OPEN, so
-the block is not signed off. Run 7 has since routed to zero markers and completed the ECO stage (0299085),
-and the views of its final database were written and checked (runs/views_run7.rst before the ECO,
-runs/run7_eco.rst after it), with the same pins. Its timing still misses after the ECO (setup -87.1 ps at SS,
-hold -46.1 ps at FF, core_clk port skew 72.9 ps), and the next ECO changes the repair and the port
-registers' clocks, so the timing tables here stay at run 4 until a run signs off slack and clocks. Every
-timing figure here will move then. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
+the block is not signed off. Run 7 has since routed to zero markers and completed two ECOs (0299085 and
+763ccbd), and the views of each final database were written and checked (runs/views_run7.rst before the
+ECO, runs/run7_eco.rst and runs/run7_eco2.rst after them), with the same pins. After the second ECO the
+clocks check passes (core_clk port skew 21.5 ps at SS), but setup still misses (-119.1 ps at SS, hold -4.1
+ps at FF), and the next ECO changes the repair, so the timing tables here stay at run 4 until a run signs
+off slack too. Every timing figure here will move then. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
 
 Views
 -----

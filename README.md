@@ -10,48 +10,50 @@ as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, 
 ![Routed porpoise_fec of run 7, cells coloured by unit, row buffers flush south](doc/layout.png)
 
 The picture is drawn by `flow/layout_picture.py` from the final database of run 7 with the ECO (layout stages
-of 2394ea2, routed by the route stage of b56b225, ECO of 0299085). Every standard cell is coloured by its
+of 2394ea2, routed by the route stage of b56b225, ECO of 763ccbd). Every standard cell is coloured by its
 unit, which is taken from the register names and, for the synthesized logic, from the registers that the
-cell feeds. The block is routed to zero markers with no short or open, but it is not signed off: setup,
-hold, port skew, clock slew and slew still miss on the extracted routed wires (runs/run7_eco.rst).
+cell feeds. The block is routed to zero markers with no short or open and its clocks pass, but it is not
+signed off: setup, hold at FF, slew and one capacitance pin still miss on the extracted routed wires
+(runs/run7_eco2.rst).
 
 ## Targets and results
 
 Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
-stage of b56b225 (the router's own pass limit), and the ECO stage of 0299085, which repairs the routed block
-on its extraction and routes it again (runs/run7_eco.rst). The figures below are those of its whole
-sign-off run build/signoff/run7e (`make signoff FLOW_VARIANT=run7 SIGNOFF_FLAGS=--record
-SIGNOFF_OUT=build/signoff/run7e` at 0299085); the column "before the ECO" gives run 7's figures without
-the ECO (build/signoff/run7b, runs/run7_route.rst).
+stage of b56b225 (the router's own pass limit), and the ECO stage of 763ccbd, which sets the port
+registers' clocks, repairs the routed block on its extraction and routes it again (runs/run7_eco2.rst).
+The figures below are those of its whole sign-off run build/signoff/run7f (`make signoff
+FLOW_VARIANT=run7 SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/signoff/run7f` at 763ccbd); the column "before
+the ECO" gives run 7's figures without any ECO (build/signoff/run7b, runs/run7_route.rst). The first ECO
+(0299085, build/signoff/run7e) is in runs/run7_eco.rst.
 
 | Target | Specification | Result | Before the ECO | Run |
 |---|---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -87.1 ps at SS on extracted routed wires (40 endpoints); output ports -7.4 ps (1 of 225) | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7, sign-off |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | -11.5 ps at SS (1 endpoint), -13.0 ps at TT (6), -46.1 ps at FF (99) | +13.7 ps at SS; -19.6 ps at FF (84) | run 7, sign-off |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -119.1 ps at SS on extracted routed wires (135 endpoints); output ports -18.2 ps (1 of 225); +123.9 ps at TT | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7, sign-off |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +16.6 ps at SS, +10.5 ps at TT, -4.1 ps at FF | +13.7 ps at SS; -19.6 ps at FF (84) | run 7, sign-off |
 | global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20), in the route stage and in the ECO | 0 | run 7 |
-| detailed routing | no DRC marker | 0 router markers after 33 passes of the ECO's routing; no short or open in the GDS; no judged deck marker (the deck ran on 79 of 392 windows) | 0 markers after 13 passes | run 7, sign-off |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | port skew 72.9 ps at SS on 3 of 327 port registers; clock slew 111.2 ps at TT on 13 pins | 114.8 ps on 4; 51.8 ps | run 7, sign-off |
-| slew | 320 ps | 87 pins over at SS (worst 611 ps) | 471 pins (worst 821 ps) | run 7, sign-off |
+| detailed routing | no DRC marker | 0 router markers after 22 passes of the ECO's routing; no short or open in the GDS; drc passed | 0 markers after 13 passes | run 7, sign-off |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 21.5 ps at SS (0 of 327 port registers over); clock slew 52.3 ps at TT | 114.8 ps on 4; 51.8 ps | run 7, sign-off |
+| slew, capacitance | 320 ps; Liberty capacitance | 84 pins over at SS (worst 737 ps); 1 pin 0.01 fF over its capacitance limit | 471 pins (worst 821 ps); capacitance met | run 7, sign-off |
 | latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, sign-off |
 | throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same | run 7, sign-off |
 | starting utilization | 54% | 53.98% at the floorplan | same | run 7, own check |
 | outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | same | outline.py, fc11c86 |
 | routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | same | run 7, sign-off |
-| static IR drop | 3% per rail, 2 mW per macro | 1.71% VDD, 1.17% VSS at the bump points | 1.59%, 1.16% | run 7, sign-off |
+| static IR drop | 3% per rail, 2 mW per macro | 1.71% VDD, 1.18% VSS at the bump points | 1.59%, 1.16% | run 7, sign-off |
 | power | recorded, no limit | 56.6 mW at SS on the workload, 19.3 mW of it in the row buffers | 56.3 mW | run 7, sign-off |
-| SLVT share | at most 28% of cells | 1.11% of the final cells (1,033 of 92,790) | 0.38% | run 7, own check |
+| SLVT share | at most 28% of cells | 0.56% of the final cells (517 of 92,881) | 0.38% | run 7, own check |
 | bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | same | run 7, own check |
-| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,678 um2 after the ECO | 15,574 um2 | run 7, sign-off |
+| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,744 um2 after the ECO | 15,574 um2 | run 7, sign-off |
 | RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, sign-off |
 
-The whole sign-off run build/signoff/run7e ended with SIGNOFF OPEN: 25 checks passed (routing, drc and
-lvs among them), and slack, clocks and electrical are open, each with its row in `signoff/pending`. The
-project's own checks of that `make signoff` on run 7 with the ECO: four-state reset, slices (11,792
-registers, largest move 0.000 um), utilization 53.98%, clock (core_clk 17,379 sinks, 3,437 tree cells 12
-deep, insertion 288 to 572 ps at SS), SLVT share (1.11%) and scan shift (9 chains) passed. Its views step
-failed because flow/eco.tcl was being edited for trials during the run, which gave make a new ECO key; the
-views were then written by `make views-only FLOW_VARIANT=run7` and every view check passed
-(runs/run7_eco.rst). `runs/signoff.csv` holds the recorded figures.
+The whole sign-off run build/signoff/run7f ended with SIGNOFF FAIL: 25 checks passed (routing, drc, lvs,
+gatesim and ir among them), slack and electrical are open with their rows in `signoff/pending`, and clocks
+failed only because all 17 of its items passed while the pending list still held a row for it; the row is
+removed since. The project's own checks of that `make signoff`: four-state reset, slices (11,792
+registers, largest move 0.000 um), utilization 53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12
+deep, insertion 288 to 512 ps at SS), SLVT share (0.56%) and scan shift (9 chains, 4,351 bits) passed.
+Its views step wrote the hand-off views of the ECO's database and every view check passed (abstract,
+SS and FF models against the block's timing, both SDC views read back; runs/run7_eco2.rst). `runs/signoff.csv` holds the recorded figures.
 
 ## Build and test
 
@@ -80,10 +82,12 @@ environment and enter the stage keys:
 - `ROUTE_SETTINGS` may set a pass limit for the router, e.g. `DETAILED_ROUTE_END_ITERATION=3` for a short
   run for the record. By default the router runs to its own limit (64 passes) or to zero markers.
 - `ECO_SETTINGS` gives the ECO's router pass limit (default `ECO_ROUTE_END_ITERATION=64`), or `SKIP_ECO=1`,
-  which passes the router's database on as it is. The ECO repairs the block on its extracted routed wires
-  in one session (`flow/eco.tcl`, with the port registers' clocks of `flow/port_clock.tcl`) and routes
-  the repaired block again from no wires in another (`flow/eco_route.tcl`), where every net that the
-  repair left routed keeps its own global routes.
+  which passes the router's database on as it is. The ECO runs in three sessions on the router's
+  database: the port registers' clocks are set to the mean arrival on its extraction
+  (`flow/eco_ports.tcl` with `flow/port_clock.tcl`); slew, setup and hold are repaired with the routed
+  nets on their extracted wires and every net without wires on a placement estimate (`flow/eco.tcl`);
+  and the repaired block is routed again from no wires (`flow/eco_route.tcl`), where every net that the
+  repairs left routed keeps its own global routes.
 
 The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
 the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
@@ -118,35 +122,38 @@ slices, utilization, clock, SLVT share, scan shift and the views), and fails if 
 
 ## Open items
 
-Closed by run 7 (runs/run7_route.rst, runs/run7_eco.rst): detailed routing, drc and lvs. The route stage
-took run 7's placement to zero markers in 13 passes (2 h 35 min at 13 threads), and the ECO's routing
-took the repaired block to zero markers again in 33 passes (3 h 27 min). The GDS has no short and no
-open, and no deck marker outside the classes that stock blocks break too.
+Closed by run 7 (runs/run7_route.rst, runs/run7_eco.rst, runs/run7_eco2.rst): detailed routing, drc and
+lvs, and the clocks class. The route stage took run 7's placement to zero markers in 13 passes (2 h 35 min
+at 13 threads), and the ECO's routing took the repaired block to zero markers again (22 passes, 3 h 18 min,
+in the second ECO). The GDS has no short and no open, and no deck marker outside the classes that stock
+blocks break too. The clocks check passed at every corner in both modes with the second ECO (763ccbd, clocks
+attempt 3): each late port register below a clock gate gets a copy of that gate beside it, clocked from a
+nearby ungated tree net, and core_clk port skew is 21.5 ps at SS with the clock-pin slew at 52.3 ps. The
+two attempts before it missed: one tree for gated and ungated registers (run 7 without the ECO, 114.8 ps
+on 4 registers) and moving the late registers onto their gate's output net (first ECO, 72.9 ps, and a
+clock-pin slew of 111.2 ps).
 
 Still open, each with its row in `signoff/pending`:
 
-- Setup (-87.1 ps at SS, 40 endpoints), hold (-46.1 ps at FF, 99 endpoints; -11.5 ps at SS) and slew (87
-  pins at SS) on run 7's extracted routed wires after the ECO of 0299085; before it, -160.8 ps, -19.6 ps
-  and 471 pins. The ECO's repair session timed every net that it created without wires, since it read the
-  extraction alone (EST-0027): the worst setup path runs through three of its buffers, whose nets routed
-  at 20 to 22 fF, and it had seen +10.1 ps there. Its hold repair and legalisation also gave back 27 ps of
-  setup, which it did not report. The next ECO is to time the nets that it creates or changes on placement
-  estimates, with the other nets on the extraction, and to report its slack after legalisation; four
-  trials of that on run 7 stopped early (runs/run7_eco.rst), so the ECO stage is unchanged in this
-  commit.
-- The ECO runs in two sessions: the repair (about 15 minutes), then the routing of the repaired block from
-  no wires, in which every net that the repair left routed gets back its own global routes (a fresh
-  global route gave a third of them other ones). Routing from no wires with the block's wires not loaded
-  is what fits the machine: runs that kept the wires were stopped by the kernel at 46 to 49 GB (session
-  5). The ECO's router peaked at 48.7 GB resident on run 7, with a 16 GB swap file added to the machine.
-- core_clk port skew 72.9 ps at SS on 3 of 327 port registers, and clock-pin slew 111.2 ps at TT on 13
-  pins, after the ECO's port-register step (`flow/port_clock.tcl`, attempt 2 of the clocks class). It moved
-  the 4 late early-write registers onto the output net of their clock gate, 100 um away from one of them,
-  and that net's wire made the whole gated branch slower (the FF hold misses are on it too). Attempt 1 (one
-  tree, run 7 without the ECO) gave 114.8 ps on 4 registers with the slew met. Attempt 3 is planned as a
-  clock gate of their own beside the late registers.
-- The tree of run 7 (`flow/clock_trunk.tcl`): insertion 289 to 510 ps at SS (run 4: 370 to 541 ps), 3,359
-  tree cells, 12 levels, clock slew 51.8 ps at TT.
+- Setup -119.1 ps at SS (135 endpoints), output setup -18.2 ps, hold -4.1 ps at FF, 84 slew pins at SS and
+  one capacitance pin 0.01 fF over, on run 7's extracted routed wires after the ECO of 763ccbd. Its repair
+  session estimates every net from placement and reads the extraction over that, but each net on a cell
+  that a repair resizes or buffers is then re-estimated from placement; the key solver's read-select
+  fan-out nets route at 1.1 to 2.3 times their estimate, so the session saw +10.1 ps on a path that signs
+  off at -119.1 ps. A trial that reads the extraction back for every net that kept its routed pins after
+  each repair round read -58.0, -38.9 and -29.3 ps after rounds 1 to 3, where the session itself read +10.1
+  ps each time. The four worst slew pins are the enable pins of the gate copies, whose enable net the
+  port-register step did not count as changed (runs/run7_eco2.rst).
+- The ECO runs in three sessions: the port registers' clocks, the repairs (about 8 minutes together at 13
+  threads), then the routing of the repaired block from no wires, in which every net that the repairs left
+  routed gets back its own global routes. Routing from no wires with the block's wires not loaded is what
+  fits the machine: runs that kept the wires were stopped by the kernel at 46 to 49 GB (session 5). The
+  ECO's router peaked at 47.8 GB resident on run 7, with a 16 GB swap file added to the machine.
+- The tree of run 7 (`flow/clock_trunk.tcl`): insertion 288 to 512 ps at SS after the second ECO (run 4:
+  370 to 541 ps), 3,441 tree cells, 12 levels, clock slew 52.3 ps at TT. Its level-2 nets carry about 50
+  fF of wire each, 260 um for clknet_2_0_0_core_clk (mostly on M5 and M6), on one BUFx12 each; at FF the
+  far leaf buffer of that net sees a 298.6 ps slew (runs/run7_eco.rst). This is the tree as built and was
+  not changed.
 - The scan chains of runs 3, 4 and 7, ordered by clock leaf, shifted correctly through each final netlist
   (tests/scan/shift, 9 chains). The shift was simulated with a zero-delay clock tree, so shift hold
   rests on the static timing (the shift mode of sign-off).
