@@ -14,6 +14,14 @@
 # step's clock nets, and each net that the repairs create) on a placement estimate. Read from the
 # extraction alone, run 7's first ECO timed its new nets with no wire at all (EST-0027): the session
 # saw +10.1 ps of setup where sign-off found -87.1 ps through three of its new buffers.
+#
+# A net on a cell that a repair resizes or buffers is estimated from placement again, even where its
+# pins and wire stay as routed. The key solver's fan-out nets route at up to 2.3 times their estimate,
+# and run 7's second ECO saw +10.1 ps on a path that signed off at -119.1 ps. So after each repair the
+# session reads the extraction back for every net that still has its routed pins and wire
+# (flow/spef_subset.py writes that part of the SPEF), and repairs again on that view, for a fixed
+# number of rounds; on run 7 three rounds of setup repair read -58.0, -38.9 and -29.3 ps after the
+# extraction was read back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_ported.odb 5_3_eco_ported.sdc
@@ -51,22 +59,54 @@ foreach net [$block getNets] {
   }
 }
 
+# extracted parasitics back on every net that keeps its routed pins and wire
+proc eco_restore {label} {
+  global routed_pins
+  set names $::env(RESULTS_DIR)/5_4_eco_routed_nets.txt
+  set subset $::env(RESULTS_DIR)/5_4_eco_routed_nets.spef
+  set file [open $names w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL" && [dict exists $routed_pins $name] &&
+        [dict get $routed_pins $name] eq [eco_pins $net]} {
+      puts $file $name
+      incr count
+    }
+  }
+  close $file
+  puts "eco $label: extraction read back on $count nets"
+  exec python3 flow/spef_subset.py $::env(RESULTS_DIR)/5_4_eco_ported.spef $names $subset >@ stdout
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $subset
+  }
+  eco_report "$label, extraction read back"
+}
+
 remove_fillers
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+eco_restore design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # The routing session keeps the guides of every net that this session leaves routed, so the
 # routed wires come back close to those extracted here; the margins cover the difference that is
 # left (within 7 ps of slack on an ECO of that kind, as the sign-off tool's notes on closing give).
-repair_timing -setup -setup_margin 10 -repair_tns 100
-eco_report setup
+for {set round 1} {$round <= 6} {incr round} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  eco_report "setup round $round"
+  eco_restore "setup round $round"
+}
 # hold within the setup margin first; what is left then at the cost of setup, which a second setup
 # repair takes back where it can without removing buffers (the hold buffers among them). In run 7's
 # first ECO a single hold repair with -allow_setup_violations and the legalisation gave back 27 ps
 # of setup that the session never reported.
-repair_timing -hold -hold_margin 8
-eco_report hold
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold -hold_margin 8
+  eco_report "hold round $round"
+  eco_restore "hold round $round"
+}
 set hold_left 0
 foreach corner $::env(CORNERS) {
   if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
@@ -111,6 +151,7 @@ foreach inst $released {
 }
 check_placement -verbose
 eco_report after
+eco_restore after
 
 # wires of every net on a new, resized or moved cell are routed again
 set touched [dict create]

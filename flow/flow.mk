@@ -77,7 +77,7 @@ ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 # the ECO routes the repaired block again from no wires, with the router's own pass limit; with
 # SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_route.tcl flow/port_clock.tcl)
+ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/spef_subset.py flow/eco_route.tcl flow/port_clock.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
 .PHONY: scan cts global_route route eco finish

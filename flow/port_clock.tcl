@@ -272,6 +272,8 @@ proc port_clock::copy_gate {gate register source touched_var} {
       continue
     }
     [$copy findITerm $mterm] connect $net
+    # the enable nets reach the copy too, and are routed and timed again
+    dict set touched [$net getName] $net
   }
   [$copy findITerm CLK] connect $source
   set output [new_net ${name}_net]

@@ -204,12 +204,53 @@ test-enable nets but did not count those nets as changed, so their wires were ne
 again, and the router then stretched the enable net out to the copies, up to 100 um away. The other 80
 pins are on nets that the repairs timed on placement estimates, as above; they were not traced one by one.
 
+The repair session with the extraction read back (after this sign-off)
+-----------------------------------------------------------------------
+
+The commit after the sign-off above changes the ECO: ``flow/port_clock.tcl``
+counts the enable and test-enable nets of each gate copy as changed (``eco ports: wires of 61 clock nets
+removed``, 55 before), and ``flow/eco.tcl`` reads the extraction back (``flow/spef_subset.py``) after the
+slew repair, after each of six setup repair rounds, after each of three hold repair rounds and after
+legalisation, and repairs slew once more after the first read-back. Only the two repair sessions were run
+on run 7's router database (13 threads, 18:31 to 19:04; the routing session was not run)::
+
+   eco design, extraction read back: slow setup WNS -103.6 ps
+   eco setup round 1: slow setup WNS 10.1 ps
+   eco setup round 1, extraction read back: slow setup WNS -55.1 ps
+   eco setup round 2, extraction read back: slow setup WNS -29.3 ps
+   eco setup round 3, extraction read back: slow setup WNS -24.1 ps
+   eco setup round 4, extraction read back: slow setup WNS -17.2 ps
+   eco setup round 5, extraction read back: slow setup WNS -19.9 ps
+   eco setup round 6, extraction read back: slow setup WNS 10.0 ps
+   eco hold round 1: slow setup WNS 10.0 ps, hold WNS 18.0 ps
+   eco hold round 1, extraction read back: slow setup WNS 10.0 ps, hold WNS -25.0 ps
+   eco hold round 3, extraction read back: fast setup WNS 214.6 ps, hold WNS -44.3 ps
+   eco after, extraction read back: slow setup WNS 10.0 ps, hold WNS -25.0 ps
+   eco after, extraction read back: fast setup WNS 214.6 ps, hold WNS -44.3 ps
+
+Each round read +10.0 to +10.1 ps on its own view; the read-back view reached the setup margin after six
+rounds (each read back on 91,460 to 91,479 nets). The repairs: 896 slew buffers and 2 more after the first
+read-back (59 slew violations found then), setup rounds resizing 157, 40, 14, 6, 1 and 2 cells (with 5 and 1
+buffers inserted), 61 and 2 hold buffers, and ``eco: 1824 new, resized or moved cells; 3217 nets to route
+again``. Read-back logs about 1,000 warnings ``STA-1650 ... net _043462_ not found``: coupling capacitances
+in the SPEF to nets that the repairs removed, which are left out.
+
+Hold does not converge the same way. The first hold round inserts 61 buffers and reads +18.0 ps at SS; the
+read-back gives -25.0 ps at SS and -44.3 ps at FF, and the next rounds read the same two figures again. The
+last hold repair (with setup violations allowed) found 186 endpoints from -44.3 ps (worst
+``u_front_end.u_frame_aligner.recent_word[105]``) and reported +8.0 ps with 0 cells resized and 0 buffers
+inserted: the repair's own re-estimation of the nets that it examined, not a change of the netlist, moved
+its figure. For these short hold paths the placement estimate is larger than the extraction, the opposite
+of the long setup nets. The ECO with this session was therefore not routed: its hold, read on the
+extraction, would miss by about 44 ps at FF.
+
 Next
 ----
 
-- ``flow/port_clock.tcl``: count the enable and test-enable nets of each gate copy as changed, so that
-  their wires are removed and the repair session buffers them on estimates.
-- The repair session: after each repair, read the extraction back for every net that keeps its routed
-  pins (a SPEF subset), report, and repair again, for a fixed number of rounds; the slew repair likewise.
+- Hold in the repair session: find why the endpoints at -44.3 ps (``recent_word[105]`` of the frame
+  aligner and 185 more) are not repaired on the read-back view, and repair hold with
+  the routed nets' extraction in place (for example with the paths' own nets kept from re-estimation, or
+  with hold buffers inserted by ``insert_buffer`` on the endpoints that the read-back view lists).
 - Then the ECO again on run 7 (about 4 hours with its routing) and the whole sign-off; the release
   checkout continues from its global-route stage once an ECO result signs off.
+- The tree's level-2 nets (about 50 fF of wire each on one BUFx12) are left as built.

@@ -85,7 +85,9 @@ environment and enter the stage keys:
   which passes the router's database on as it is. The ECO runs in three sessions on the router's
   database: the port registers' clocks are set to the mean arrival on its extraction
   (`flow/eco_ports.tcl` with `flow/port_clock.tcl`); slew, setup and hold are repaired with the routed
-  nets on their extracted wires and every net without wires on a placement estimate (`flow/eco.tcl`);
+  nets on their extracted wires and every net without wires on a placement estimate (`flow/eco.tcl`),
+  reading the extraction back after each repair round on every net that keeps its routed pins and wire
+  (`flow/spef_subset.py`);
   and the repaired block is routed again from no wires (`flow/eco_route.tcl`), where every net that the
   repairs left routed keeps its own global routes.
 
@@ -144,6 +146,11 @@ Still open, each with its row in `signoff/pending`:
   each repair round read -58.0, -38.9 and -29.3 ps after rounds 1 to 3, where the session itself read +10.1
   ps each time. The four worst slew pins are the enable pins of the gate copies, whose enable net the
   port-register step did not count as changed (runs/run7_eco2.rst).
+- The ECO now reads the extraction back after each repair round and counts the gate copies' enable nets
+  as changed. Its two repair sessions were run on run 7 (not its routing): setup on the read-back view
+  reached +10.0 ps after six rounds, but hold read back at -25.0 ps at SS and -44.3 ps at FF in every
+  round, because the hold repair's own re-estimation of short nets, not a netlist change, moved its
+  figure to +8.0 ps. Hold on the read-back view is the next step before the ECO is routed again.
 - The ECO runs in three sessions: the port registers' clocks, the repairs (about 8 minutes together at 13
   threads), then the routing of the repaired block from no wires, in which every net that the repairs left
   routed gets back its own global routes. Routing from no wires with the block's wires not loaded is what
