@@ -20,13 +20,16 @@
 # and run 7's second ECO saw +10.1 ps on a path that signed off at -119.1 ps. So after each repair the
 # session reads the extraction back for every net that still has its routed pins and wire
 # (flow/spef_subset.py writes that part of the SPEF), and repairs again on that view, for a fixed
-# number of rounds; on run 7 three rounds of setup repair read -58.0, -38.9 and -29.3 ps after the
-# extraction was read back.
+# number of rounds; on run 7 six rounds of setup repair read -55.1, -29.3, -24.1, -17.2, -19.9 and
+# +10.0 ps after the extraction was read back. The resizer's hold repair cannot be used that way
+# (it re-estimates while it works and stopped at -44.3 ps read back with nothing inserted), so the
+# hold misses left after its first round are buffered at their endpoints (flow/eco_hold.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_ported.odb 5_3_eco_ported.sdc
 source flow/eco_common.tcl
 eco_constraints
+source flow/eco_hold.tcl
 
 estimate_parasitics -placement
 eco_extract 5_4_eco_ported
@@ -87,9 +90,15 @@ remove_fillers
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-eco_restore design
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# slew and capacitance: the read-back view is repaired again until it has no miss, for at most
+# three rounds (a resized driver's net is estimated again, as in the timing repairs below)
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  eco_restore "design round $round"
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+}
 # The routing session keeps the guides of every net that this session leaves routed, so the
 # routed wires come back close to those extracted here; the margins cover the difference that is
 # left (within 7 ps of slack on an ECO of that kind, as the sign-off tool's notes on closing give).
@@ -98,26 +107,19 @@ for {set round 1} {$round <= 6} {incr round} {
   eco_report "setup round $round"
   eco_restore "setup round $round"
 }
-# hold within the setup margin first; what is left then at the cost of setup, which a second setup
-# repair takes back where it can without removing buffers (the hold buffers among them). In run 7's
-# first ECO a single hold repair with -allow_setup_violations and the legalisation gave back 27 ps
-# of setup that the session never reported.
-for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -hold -hold_margin 8
-  eco_report "hold round $round"
-  eco_restore "hold round $round"
-}
-set hold_left 0
-foreach corner $::env(CORNERS) {
-  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
-    set hold_left 1
+# hold: one round of the resizer's repair within the setup margin, which buffers shared drivers
+# where many endpoints miss (run 7: 509 endpoints, -125.5 ps at FF, 61 buffers); then the misses
+# that the read-back view still shows get chains of hold buffers at their endpoints
+# (flow/eco_hold.tcl), within each endpoint's setup slack, until none is left or four rounds
+repair_timing -hold -hold_margin 8
+eco_report "hold, resizer"
+eco_restore "hold, resizer"
+for {set round 1} {$round <= 4} {incr round} {
+  if {[eco_hold::repair "round $round" 8 10] == 0} {
+    break
   }
-}
-if {$hold_left} {
-  repair_timing -hold -hold_margin 8 -allow_setup_violations
-  eco_report hold_allowing_setup
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-  eco_report setup_again
+  estimate_parasitics -placement
+  eco_restore "hold round $round"
 }
 
 # only new and resized cells move in legalisation

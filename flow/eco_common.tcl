@@ -18,6 +18,8 @@ proc eco_report {label} {
       [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
   report_tns
+  puts [format "eco %s: %d slew and %d capacitance misses (all corners, limits without margin)" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # constraints of the repair sessions

@@ -77,14 +77,18 @@ ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 # the ECO routes the repaired block again from no wires, with the router's own pass limit; with
 # SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
-ECO_KEY := $(call stage_key,$(ROUTE_KEY) $(ECO_SETTINGS),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/spef_subset.py flow/eco_route.tcl flow/port_clock.tcl)
+# (the repair sessions and the ECO's routing are stamped apart, so that a session that ends during
+# the routing resumes there)
+ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_hold.tcl flow/spef_subset.py flow/port_clock.tcl)
+ECO_KEY := $(call stage_key,$(ECO_REPAIR_KEY) $(ECO_SETTINGS),flow/eco_route.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
-.PHONY: scan cts global_route route eco finish
+.PHONY: scan cts global_route route eco_repair eco finish
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
+eco_repair: $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
 eco: $(STAMPS)/eco-$(ECO_KEY)
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
@@ -106,21 +110,28 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
-	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_drt.sdc
 	touch $@
 
-# repair on the extracted routed wires; it reads the router's database and writes 5_route.odb
-$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+# repair on the extracted routed wires; it reads the router's database and writes 5_4_eco_placed.odb
+$(STAMPS)/eco_repair-$(ECO_REPAIR_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+ifeq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_eco_ports
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+endif
+	touch $@
+
+# the repaired block routed again; it writes 5_route.odb
+$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
 ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
 	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
 else
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_eco_ports
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
