@@ -23,13 +23,14 @@
 # number of rounds; on run 7 six rounds of setup repair read -55.1, -29.3, -24.1, -17.2, -19.9 and
 # +10.0 ps after the extraction was read back. The resizer's hold repair cannot be used that way
 # (it re-estimates while it works and stopped at -44.3 ps read back with nothing inserted), so the
-# hold misses left after its first round are buffered at their endpoints (flow/eco_hold.tcl).
+# hold misses left after its first round are buffered at their endpoints, and the slew and
+# capacitance misses left after its repair_design at their drivers (flow/eco_local.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_ported.odb 5_3_eco_ported.sdc
 source flow/eco_common.tcl
 eco_constraints
-source flow/eco_hold.tcl
+source flow/eco_local.tcl
 
 estimate_parasitics -placement
 eco_extract 5_4_eco_ported
@@ -90,15 +91,20 @@ remove_fillers
 
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0}]
-# slew and capacitance: the read-back view is repaired again until it has no miss, for at most
-# three rounds (a resized driver's net is estimated again, as in the timing repairs below)
-for {set round 1} {$round <= 3} {incr round} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  eco_restore "design round $round"
-  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    break
+# slew and capacitance: the resizer's repair once, then the misses that the read-back view still
+# shows are buffered at their drivers (flow/eco_local.tcl), for at most three rounds
+proc eco_slew {label} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[eco_local::slew "$label round $round" $::env(RESULTS_DIR)/5_4_eco_slew.rpt] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    eco_restore "slew $label round $round"
   }
 }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+eco_restore design
+eco_slew design
 # The routing session keeps the guides of every net that this session leaves routed, so the
 # routed wires come back close to those extracted here; the margins cover the difference that is
 # left (within 7 ps of slack on an ECO of that kind, as the sign-off tool's notes on closing give).
@@ -107,15 +113,16 @@ for {set round 1} {$round <= 6} {incr round} {
   eco_report "setup round $round"
   eco_restore "setup round $round"
 }
+eco_slew setup
 # hold: one round of the resizer's repair within the setup margin, which buffers shared drivers
 # where many endpoints miss (run 7: 509 endpoints, -125.5 ps at FF, 61 buffers); then the misses
 # that the read-back view still shows get chains of hold buffers at their endpoints
-# (flow/eco_hold.tcl), within each endpoint's setup slack, until none is left or four rounds
+# (flow/eco_local.tcl), within each endpoint's setup slack, until none is left or four rounds
 repair_timing -hold -hold_margin 8
 eco_report "hold, resizer"
 eco_restore "hold, resizer"
 for {set round 1} {$round <= 4} {incr round} {
-  if {[eco_hold::repair "round $round" 8 10] == 0} {
+  if {[eco_local::hold "round $round" 8 10] == 0} {
     break
   }
   estimate_parasitics -placement

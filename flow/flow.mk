@@ -79,7 +79,7 @@ ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
 ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
 # (the repair sessions and the ECO's routing are stamped apart, so that a session that ends during
 # the routing resumes there)
-ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_hold.tcl flow/spef_subset.py flow/port_clock.tcl)
+ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_local.tcl flow/spef_subset.py flow/port_clock.tcl)
 ECO_KEY := $(call stage_key,$(ECO_REPAIR_KEY) $(ECO_SETTINGS),flow/eco_route.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
