@@ -25,12 +25,19 @@
 # (it re-estimates while it works and stopped at -44.3 ps read back with nothing inserted), so the
 # hold misses left after its first round are buffered at their endpoints, and the slew and
 # capacitance misses left after its repair_design at their drivers (flow/eco_local.tcl).
+#
+# A SPEF read replaces the parasitics of every net, not only of those in the file. Run 7's third
+# ECO (e24c6a2) read the routed nets' part alone, so after each read-back the 3,174 other nets (new
+# nets and nets whose pins changed) were timed with no wire: the session saw +10.0 ps of setup and
+# +8.0 ps of hold at FF, and sign-off found -85.8 and -3.4 ps. Each read-back now merges the
+# placement estimate of those nets into the part that it reads (flow/spef_subset.py).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_ported.odb 5_3_eco_ported.sdc
 source flow/eco_common.tcl
 eco_constraints
 source flow/eco_local.tcl
+eco_estimate_scale 1.3
 
 estimate_parasitics -placement
 eco_extract 5_4_eco_ported
@@ -80,9 +87,15 @@ proc eco_restore {label} {
   }
   close $file
   puts "eco $label: extraction read back on $count nets"
-  exec python3 flow/spef_subset.py $::env(RESULTS_DIR)/5_4_eco_ported.spef $names $subset >@ stdout
+  # a SPEF read replaces the parasitics of every net: the other nets come from a placement estimate
+  # written for each corner (as ESTIMATE_CORNER.spef) and merged into the part that is read
+  set estimate $::env(RESULTS_DIR)/5_4_eco_estimate.spef
+  estimate_parasitics -placement -spef_file $estimate
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $subset
+    set part [file rootname $subset]_$corner.spef
+    exec python3 flow/spef_subset.py $::env(RESULTS_DIR)/5_4_eco_ported.spef $names $part \
+      [file rootname $estimate]_$corner.spef >@ stdout
+    read_spef -corner $corner $part
   }
   eco_report "$label, extraction read back"
 }
@@ -98,7 +111,6 @@ proc eco_slew {label} {
     if {[eco_local::slew "$label round $round" $::env(RESULTS_DIR)/5_4_eco_slew.rpt] == 0} {
       break
     }
-    estimate_parasitics -placement
     eco_restore "slew $label round $round"
   }
 }
@@ -125,7 +137,6 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[eco_local::hold "round $round" 8 10] == 0} {
     break
   }
-  estimate_parasitics -placement
   eco_restore "hold round $round"
 }
 
@@ -136,31 +147,41 @@ proc eco_unchanged {routed inst} {
     [dict get $routed $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
 }
 # (a slice register placed FIRM that was resized may move along its row, and is FIRM again after)
-set locked {}
-set released {}
-foreach inst [$block getInsts] {
-  set status [$inst getPlacementStatus]
-  if {[eco_unchanged $routed $inst]} {
-    if {$status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+proc eco_legalise {label} {
+  global block routed
+  set locked {}
+  set released {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[eco_unchanged $routed $inst]} {
+      if {$status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {$status eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
     }
-  } elseif {$status eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    lappend released $inst
   }
+  puts "eco: [llength $released] resized slice registers may move"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+  eco_report $label
+  eco_restore $label
 }
-puts "eco: [llength $released] resized slice registers may move"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+eco_legalise after
+# legalisation moves the new cells off the pins that they were placed at; hold is read again, and
+# the endpoints under the margin get their buffers and a second legalisation (on run 7's trial of
+# this session: +8.0 ps at FF before legalisation, +4.2 ps after)
+if {[eco_local::hold "after legalisation" 8 10] > 0} {
+  eco_legalise "after, second legalisation"
 }
-foreach inst $released {
-  $inst setPlacementStatus FIRM
-}
-check_placement -verbose
-eco_report after
-eco_restore after
 
 # wires of every net on a new, resized or moved cell are routed again
 set touched [dict create]

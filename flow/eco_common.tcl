@@ -31,3 +31,18 @@ proc eco_constraints {} {
   # slice registers are FIRM and keep their size (as in the global-route stage)
   set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}
 }
+
+# Wire capacitance of the placement estimate, scaled for the ECO's repair session. On run 7's
+# repaired block (e24c6a2) the extraction gives 1.20 to 1.28 times the estimate's wire capacitance
+# summed over the routed nets of each size from 1 to 40 fF, and 1.32 to 1.49 on the nets that the
+# ECO routed again (5 to 20 fF); the estimate's resistance is kept.
+proc eco_estimate_scale {factor} {
+  foreach scene [sta::scenes] {
+    set res [est::wire_signal_resistance $scene]
+    set cap [expr {[est::wire_signal_capacitance $scene] * $factor}]
+    est::set_h_wire_signal_rc_cmd $scene $res $cap
+    est::set_v_wire_signal_rc_cmd $scene $res $cap
+    puts [format "eco: signal wire estimate at %s: %.4f fF/um, %.4f ohm/um" $scene \
+      [expr {$cap * 1e9}] [expr {$res * 1e-6}]]
+  }
+}
