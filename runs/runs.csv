@@ -22,3 +22,4 @@ run7-eco-4,"efe4bb4 routing session, 13 threads, jemalloc",ECO routing (stopped)
 run7-eco-5,"04582cc routing session (from no wires) on run 7's repaired placement, 13 threads",ECO detailed route (stopped at the start of pass 1),,,,,51596 after pass 0,,"wires of 90,820 nets removed; global route 1,430,426 um; pass 0 in 24:47, peak 40.4 GB (route stage: 53,645 in 28:36, 38.7 GB); stopped at the end of the session; see run7_route.rst"
 run7-eco-6,"0299085 ECO (routed nets keep their guides; margins 10 ps setup, 8 ps hold) on run 7's routed database",GDS and whole sign-off (build/signoff/run7e),-87.1,-1046.1,-46.1,0,"0 router markers after 33 passes (55,681 after pass 0)",15678,"repair: 857 slew buffers, setup -103.6 to +10.1 ps, hold -74.1 to +8.0 ps with 432 buffers, 1,688 cells changed, 3,068 nets rerouted; the session's own view after legalisation -16.9 ps setup at SS and +6.4 ps hold at FF; routing 3 h 27 min at 13 threads, peak 48.7 GB resident with a 16 GB swap file; sign-off: hold -11.5 ps at SS, slew 87 pins at SS, port skew 72.9 ps, clock slew 111.2 ps at TT; new nets timed without wires (EST-0027) in the repair session; see run7_eco.rst"
 run7-eco-7,"763ccbd ECO (port step in a session of its own; repairs with nets without wires on placement estimates; gate copies for late gated port registers) on run 7's routed database",GDS and whole sign-off (build/signoff/run7f),-119.1,-4059,-4.1,0,"0 router markers after 22 passes (55,812 after pass 0)",15744,"clocks class passes (port skew 21.5 ps, clock-pin slew 52.3 ps); repair: 892 slew buffers, setup -103.6 to +10.1 ps, hold -125.5 to +8.0 ps with 79 buffers within the setup margin, 1,662 cells changed, 2,960 nets rerouted; routing 3 h 18 min at 13 threads, peak 47.8 GB; sign-off: output setup -18.2 ps, hold +16.6 ps at SS, 84 slew pins at SS (gate copies' enable pins 737 ps) and 1 capacitance pin; the repair session timed every net that it touched on a placement estimate (read-select fan-out nets 1.1 to 2.3 times longer routed); see run7_eco2.rst"
+run7-eco-8,e24c6a2 ECO (hold and slew misses of the read-back view repaired at endpoints and drivers by flow/eco_local.tcl) on run 7's routed database,GDS and whole sign-off (build/signoff/run7g),-80.4,-2481,-3.4,0,"0 router markers after 22 passes (56,227 after pass 0)",15782,"repair: 896+11 slew buffers, setup read back -103.6 to +10.0 ps in four rounds, 61 resizer and 462 endpoint hold buffers, read-back view +10.0 ps setup, +8.0 ps hold at FF, no slew miss; 2,201 cells changed, 3,709 nets rerouted; detailed routing 2 h 14 min at 13 threads, peak 47.8 GB; sign-off: output setup -61.6 ps, hold +14.8 ps at SS, 61 slew pins at SS (worst 537 ps), capacitance met, clocks pass (port skew 20.0 ps); the read-back SPEF removed the wire of the 3,174 nets not read back; see run7_eco3.rst"
