@@ -81,15 +81,18 @@ ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
 # the routing resumes there)
 ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_local.tcl flow/spef_subset.py flow/port_clock.tcl)
 ECO_KEY := $(call stage_key,$(ECO_REPAIR_KEY) $(ECO_SETTINGS),flow/eco_route.tcl)
-FINISH_KEY := $(call stage_key,$(ECO_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
+# threshold-voltage swaps on the routed block, with no routing (flow/eco_vt.tcl)
+ECO_VT_KEY := $(call stage_key,$(ECO_KEY),flow/eco_vt.tcl)
+FINISH_KEY := $(call stage_key,$(ECO_VT_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
-.PHONY: scan cts global_route route eco_repair eco finish
+.PHONY: scan cts global_route route eco_repair eco eco_vt finish
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 eco_repair: $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
 eco: $(STAMPS)/eco-$(ECO_KEY)
+eco_vt: $(STAMPS)/eco_vt-$(ECO_VT_KEY)
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
 # the clock tree reads 3_place.odb, which is the stitched database from here on
@@ -110,7 +113,7 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
-	rm -f $(STAMPS)/route-* $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_drt.sdc
@@ -118,16 +121,16 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 
 # repair on the extracted routed wires; it reads the router's database and writes 5_4_eco_placed.odb
 $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
-	rm -f $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
 ifeq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_eco_ports
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 endif
 	touch $@
 
-# the repaired block routed again; it writes 5_route.odb
+# the repaired block routed again; it writes 5_route.odb, and 5_5_eco_routed.odb for the next stage
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-* $(RESULTS)/5_5_eco_routed.odb
 ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
 	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
@@ -136,9 +139,21 @@ else
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 endif
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_routed.odb
 	touch $@
 
-$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+# threshold-voltage swaps on the routed block; it reads 5_5_eco_routed.odb and writes 5_route.odb
+# (an ECO stamp written before this stage existed left no 5_5_eco_routed.odb: 5_route.odb is then
+# still the ECO's routed block, and is copied first)
+$(STAMPS)/eco_vt-$(ECO_VT_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+	rm -f $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
+	test -f $(RESULTS)/5_5_eco_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_routed.odb
+	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
+	cp $(RESULTS)/5_6_eco_vt.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_6_eco_vt.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco_vt-$(ECO_VT_KEY)
 	rm -f $(STAMPS)/finish-*
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
