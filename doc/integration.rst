@@ -7,12 +7,14 @@ top level needs to place, connect, clock, supply and time the copies without rea
 
 The figures below come from the views of run 4 (``FLOW_VARIANT=run4``, stages of ecaa5ce). That run's detailed
 routing was stopped after three passes with 7,979 router markers, and its sign-off run ended SIGNOFF OPEN, so
-the block is not signed off. Run 7 has since routed to zero markers and completed three ECOs (0299085,
-763ccbd and e24c6a2), and the views of each final database were written and checked (runs/views_run7.rst
-before the ECO, runs/run7_eco.rst, runs/run7_eco2.rst and runs/run7_eco3.rst after them), with the same
-pins. After the third ECO the clocks check passes (core_clk port skew 20.0 ps at SS), but setup still
-misses (-80.4 ps at SS, output ports -61.6 ps, hold -3.4 ps at FF), and the next ECO changes the repair,
-so the timing tables here stay at run 4 until a run signs off slack too. Every timing figure here will move then. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
+the block is not signed off. Run 7 has since routed to zero markers and completed four ECOs (0299085,
+763ccbd, e24c6a2 and d80ea89), and the views of the first three final databases were written and checked
+(runs/views_run7.rst before the ECO, runs/run7_eco.rst, runs/run7_eco2.rst and runs/run7_eco3.rst after
+them), with the same pins. After the fourth ECO and the threshold-voltage stage ``eco_vt`` (65e200e),
+sign-off's timing checks pass slack and clocks in both modes at every corner (setup +10.4 ps at SS, hold
++3.1 ps at FF, core_clk port skew 23.3 ps; build/signoff/run7i_timing, runs/run7_eco4.rst); 21 slew pins
+are still over the limit. The timing tables here stay at run 4 until the views of that database have been
+written and read; every timing figure here will move then. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
 
 Views
 -----

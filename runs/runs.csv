@@ -12,7 +12,7 @@ run2,ff4bdb0 + 43bc633 floorplan + a0e06cf stages,detailed route (stopped in pas
 run3,ff4bdb0 + 43bc633 floorplan + 5932e3e stages (chains by leaf; 3 route passes),GDS (router stopped after 3 passes),-117.5,-16138.5,-61.2,0,11010 after pass 2,,"3,954 hold buffers; slack from the final report on extracted routed wires; whole sign-off FAIL (22 passed; routing, drc, lvs, slack, clocks, electrical failed); see run3_route.rst"
 run4,ff4bdb0 + 43bc633 floorplan + ecaa5ce stages (M5 straps 4.896 um; gates balanced; hold on global routes; 3 route passes),GDS (router stopped after 3 passes),-97.9,-10717.6,-9.1,0,7979 after pass 2,15765,"sign-off OPEN: 22 passed; routing 7,341, drc 459, lvs 556 shorts, slack, clocks (port skew 65.1 ps), electrical (156 slew pins) open; see run4_route.rst"
 run5,146a265 stages without the padding (registers in every row; M5 straps 9.792 um),global route (stopped in the incremental routing after timing repair),,,,0,,,"first global route 0 overflow in 935 s, 1,374,574 um (run 4: 1,323,836); repair 1,762 buffers; later incremental routing stripped clock rules round after round; see run6_route.rst"
-run6,4a45db8 stages (registers in every row; padding 1 site; M5 9.792 um; rise-edge balance; M2/M4 adjustment 0.20),detailed route (stopped in pass 1 of 30, no database),0.1,,5.0,0,52179 after pass 0,,"placement density p95 0.744 (run 4 0.772); first global route did not converge at 0.25 (one track in the lane column's strap columns); 0 overflow at 0.20, 1,417,267 um; setup and hold at global route; router pass 0 worse than run 4 (41,902); see run6_route.rst"
+run6,4a45db8 stages (registers in every row; padding 1 site; M5 9.792 um; rise-edge balance; M2/M4 adjustment 0.20),"detailed route (stopped in pass 1 of 30, no database)",0.1,,5.0,0,52179 after pass 0,,"placement density p95 0.744 (run 4 0.772); first global route did not converge at 0.25 (one track in the lane column's strap columns); 0 overflow at 0.20, 1,417,267 um; setup and hold at global route; router pass 0 worse than run 4 (41,902); see run6_route.rst"
 run7-a,run 6 stages with the M5 VDD and VSS straps half a pitch apart,global placement (diverged twice),,,,,,,"GPL-0305 (RePlAce diverged) in the routability phase, twice; not pursued"
 run7,2394ea2 stages to global route (run 6 placement + flow/clock_trunk.tcl); route stage of b56b225 (router to its own limit); finish with SKIP_ECO=1,GDS and whole sign-off,-160.8,-13385.3,-19.6,0,"0 router markers after 13 passes (53,645 after pass 0)",15574,"detailed routing 2 h 35 min at 13 threads, peak 44.2 GB; sign-off FAIL only on the stale routing, drc and lvs pending rows (0 markers, 0 shorts, 0 opens), slack, clocks (port skew 114.8 ps on 4 of 327) and electrical (471 slew pins at SS) open; global-route register arrivals 348.6 to 525.1 ps, hold buffers 1,839 + 183; see run7_route.rst"
 run7-eco-1,efe4bb4^ ECO in one session on run 7's routed database,ECO routing (stopped by the kernel),-160.8 before,-13429 before,-19.6 before,,,,"repair: 857 slew buffers, setup -103.6 to +0.35 ps, hold -74.1 to +3.0 ps with 175 buffers, port clocks 4 moved and 78 delay cells; OOM at 49.0 GB in detailed routing; see run7_route.rst"
@@ -23,3 +23,5 @@ run7-eco-5,"04582cc routing session (from no wires) on run 7's repaired placemen
 run7-eco-6,"0299085 ECO (routed nets keep their guides; margins 10 ps setup, 8 ps hold) on run 7's routed database",GDS and whole sign-off (build/signoff/run7e),-87.1,-1046.1,-46.1,0,"0 router markers after 33 passes (55,681 after pass 0)",15678,"repair: 857 slew buffers, setup -103.6 to +10.1 ps, hold -74.1 to +8.0 ps with 432 buffers, 1,688 cells changed, 3,068 nets rerouted; the session's own view after legalisation -16.9 ps setup at SS and +6.4 ps hold at FF; routing 3 h 27 min at 13 threads, peak 48.7 GB resident with a 16 GB swap file; sign-off: hold -11.5 ps at SS, slew 87 pins at SS, port skew 72.9 ps, clock slew 111.2 ps at TT; new nets timed without wires (EST-0027) in the repair session; see run7_eco.rst"
 run7-eco-7,"763ccbd ECO (port step in a session of its own; repairs with nets without wires on placement estimates; gate copies for late gated port registers) on run 7's routed database",GDS and whole sign-off (build/signoff/run7f),-119.1,-4059,-4.1,0,"0 router markers after 22 passes (55,812 after pass 0)",15744,"clocks class passes (port skew 21.5 ps, clock-pin slew 52.3 ps); repair: 892 slew buffers, setup -103.6 to +10.1 ps, hold -125.5 to +8.0 ps with 79 buffers within the setup margin, 1,662 cells changed, 2,960 nets rerouted; routing 3 h 18 min at 13 threads, peak 47.8 GB; sign-off: output setup -18.2 ps, hold +16.6 ps at SS, 84 slew pins at SS (gate copies' enable pins 737 ps) and 1 capacitance pin; the repair session timed every net that it touched on a placement estimate (read-select fan-out nets 1.1 to 2.3 times longer routed); see run7_eco2.rst"
 run7-eco-8,e24c6a2 ECO (hold and slew misses of the read-back view repaired at endpoints and drivers by flow/eco_local.tcl) on run 7's routed database,GDS and whole sign-off (build/signoff/run7g),-80.4,-2481,-3.4,0,"0 router markers after 22 passes (56,227 after pass 0)",15782,"repair: 896+11 slew buffers, setup read back -103.6 to +10.0 ps in four rounds, 61 resizer and 462 endpoint hold buffers, read-back view +10.0 ps setup, +8.0 ps hold at FF, no slew miss; 2,201 cells changed, 3,709 nets rerouted; detailed routing 2 h 14 min at 13 threads, peak 47.8 GB; sign-off: output setup -61.6 ps, hold +14.8 ps at SS, 61 slew pins at SS (worst 537 ps), capacitance met, clocks pass (port skew 20.0 ps); the read-back SPEF removed the wire of the 3,174 nets not read back; see run7_eco3.rst"
+run7-eco-9,"d80ea89 ECO (placement estimate of the nets not read back merged into each read-back, its wire capacitance scaled by 1.3, hold read again after legalisation) on run 7's routed database",GDS; flow's final report (the whole sign-off build/signoff/run7h was stopped at its routing check),-100.6,-466.5,-0.1,0,"0 router markers after 15 passes (56,972 after pass 0)",,"repair: 1,193+4 slew buffers, setup read back -103.6 to +10.0 ps in three rounds, 75 resizer and 14 endpoint hold buffers, last view +10.0 ps setup, +7.8 ps hold at FF, no slew miss; 2,082 cells changed, 3,584 nets rerouted; detailed routing 2 h 39 min at 13 threads, peak 47.7 GB; 21 endpoints under 0 at SS, the worst three output ports; 745 nets read back and then routed again came out up to 16.0 fF longer; see run7_eco4.rst"
+run7-vt-1,"65e200e eco_vt (threshold-voltage swaps on the routed block, no routing) after run7-eco-9",GDS and sign-off's timing checks (build/signoff/run7i_timing; figures recorded by build/signoff/run7i_record),10.4,0,3.1,0,no routing (the wires of run7-eco-9),15789,"335 swaps (320 setup, 8 slew, 7 hold), 0 swapped back, 3 min at 13 threads; slack passed in both modes at every corner, clocks passed (port skew 23.3 ps, clock slew 54.0 ps), parasitics passed; electrical open: 21 slew pins at SS, 14 at TT, 11 at FF (worst 482.7 ps) on seven long nets with SL drivers; power 56.75 mW; SLVT 0.83%; see run7_eco4.rst"

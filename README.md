@@ -9,52 +9,58 @@ as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, 
 
 ![Routed porpoise_fec of run 7, cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of run 7 with the ECO (layout stages
-of 2394ea2, routed by the route stage of b56b225, ECO of e24c6a2). Every standard cell is coloured by its
-unit, which is taken from the register names and, for the synthesized logic, from the registers that the
-cell feeds. The block is routed to zero markers with no short or open and its clocks pass, but it is not
-signed off: setup, output setup, hold at FF and slew still miss on the extracted routed wires
-(runs/run7_eco3.rst).
+The picture is drawn by `flow/layout_picture.py` from the final database of run 7 with the fourth ECO
+and the threshold-voltage stage (layout stages of 2394ea2, routed by the route stage of b56b225, ECO of
+d80ea89, `eco_vt` of 65e200e). Every standard cell is coloured by its unit, which is taken from the
+register names and, for the synthesized logic, from the registers that the cell feeds. The block is routed
+to zero markers and meets setup and hold on sign-off's timing checks; 21 slew pins at SS remain
+(runs/run7_eco4.rst).
 
 ## Targets and results
 
 Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
-stage of b56b225 (the router's own pass limit), and the ECO stages of e24c6a2, which set the port
-registers' clocks, repair the routed block on its extraction and route it again (runs/run7_eco3.rst).
-The figures below are those of its whole sign-off run build/signoff/run7g (`make signoff
-FLOW_VARIANT=run7 SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/signoff/run7g` at e24c6a2); the column "before
-the ECO" gives run 7's figures without any ECO (build/signoff/run7b, runs/run7_route.rst). The first and
-second ECOs (0299085, build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst and
-runs/run7_eco2.rst.
+stage of b56b225 (the router's own pass limit), the ECO stages of d80ea89, which set the port registers'
+clocks, repair the routed block on its extraction and route it again, and the `eco_vt` stage of 65e200e,
+which swaps threshold-voltage flavours on the routed block (runs/run7_eco4.rst). Its final database was
+judged by sign-off's timing checks (build/signoff/run7i_timing: `signoff run --only
+slack,electrical,clocks,parasitics`) and by the checks that record the area and power
+(build/signoff/run7i_record: `--only slack,power,placement --record`). The other checks were not run on
+that database; their column gives the whole sign-off run build/signoff/run7g of the third ECO (e24c6a2,
+runs/run7_eco3.rst) on the same routed placement. The column "before the ECO" gives run 7's figures
+without any ECO (build/signoff/run7b, runs/run7_route.rst). The first and second ECOs (0299085,
+build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst and runs/run7_eco2.rst.
 
 | Target | Specification | Result | Before the ECO | Run |
 |---|---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | -80.4 ps at SS on extracted routed wires (79 endpoints); output ports -61.6 ps (2 of 225); +90.1 ps at TT | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7, sign-off |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | +14.8 ps at SS, +11.4 ps at TT, -3.4 ps at FF (2 endpoints) | +13.7 ps at SS; -19.6 ps at FF (84) | run 7, sign-off |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.4 ps at SS on extracted routed wires, both modes; output ports met | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7 with `eco_vt`, run7i_timing |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, both modes | +13.7 ps at SS; -19.6 ps at FF (84) | run 7 with `eco_vt`, run7i_timing |
 | global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20), in the route stage and in the ECO | 0 | run 7 |
-| detailed routing | no DRC marker | 0 router markers after 22 passes of the ECO's routing; no short or open in the GDS; drc passed | 0 markers after 13 passes | run 7, sign-off |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 20.0 ps at SS (0 of 327 port registers over); clock slew 51.7 ps at TT | 114.8 ps on 4; 51.8 ps | run 7, sign-off |
-| slew, capacitance | 320 ps; Liberty capacitance | 61 pins over at SS (worst 537 ps), 43 at TT, 38 at FF; capacitance met | 471 pins (worst 821 ps); capacitance met | run 7, sign-off |
-| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, sign-off |
-| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same | run 7, sign-off |
+| detailed routing | no DRC marker | 0 router markers after 15 passes of the fourth ECO's routing (`eco_vt` routes nothing) | 0 markers after 13 passes | run 7 |
+| drc, lvs | no class beyond a stock block's; no short | drc and lvs passed, no short or open in the GDS | passed | run 7, third ECO, run7g |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 23.3 ps; clock slew 54.0 ps | 114.8 ps on 4; 51.8 ps | run 7 with `eco_vt`, run7i_timing |
+| slew, capacitance | 320 ps; Liberty capacitance | 21 pins over at SS (worst 482.7 ps), 14 at TT, 11 at FF; capacitance met | 471 pins (worst 821 ps); capacitance met | run 7 with `eco_vt`, run7i_timing |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, third ECO, run7g |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same | run 7, third ECO, run7g |
 | starting utilization | 54% | 53.98% at the floorplan | same | run 7, own check |
 | outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | same | outline.py, fc11c86 |
-| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | same | run 7, sign-off |
-| static IR drop | 3% per rail, 2 mW per macro | 1.79% VDD, 1.18% VSS at the bump points | 1.59%, 1.16% | run 7, sign-off |
-| power | recorded, no limit | 56.7 mW at SS on the workload, 19.3 mW of it in the row buffers | 56.3 mW | run 7, sign-off |
-| SLVT share | at most 28% of cells | 0.60% of the final cells (556 of 93,382) | 0.38% | run 7, own check |
-| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | same | run 7, own check |
-| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,782 um2 after the ECO | 15,574 um2 | run 7, sign-off |
-| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, sign-off |
+| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | same | run 7, third ECO, run7g |
+| static IR drop | 3% per rail, 2 mW per macro | 1.79% VDD, 1.18% VSS at the bump points | 1.59%, 1.16% | run 7, third ECO, run7g |
+| power | recorded, no limit | 56.8 mW at SS on the workload | 56.3 mW | run 7 with `eco_vt`, run7i_record |
+| SLVT share | at most 28% of cells | 0.83% of the final cells (771 of 93,176) | 0.38% | run 7 with `eco_vt`, own check |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | same | run 7, third ECO, own check |
+| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,789 um2 after the fourth ECO and `eco_vt` | 15,574 um2 | run 7 with `eco_vt`, run7i_record |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, third ECO, run7g |
 
-The whole sign-off run build/signoff/run7g ended with SIGNOFF OPEN: 26 checks passed (routing, drc, lvs,
-gatesim, clocks and ir among them), and slack and electrical are open with their rows in `signoff/pending`.
-The project's own checks of that `make signoff`: four-state reset, slices (11,792 registers, largest move
-0.000 um), utilization 53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 286 to
-512 ps at SS), SLVT share (0.60%) and scan shift (9 chains, 4,351 bits) passed. Its views step wrote the
-hand-off views of the ECO's database and every view check passed (abstract, SS and FF models against the
-block's timing, both SDC views read back; runs/run7_eco3.rst). `runs/signoff.csv` holds the recorded
-figures.
+No whole sign-off run has yet been made of the database with `eco_vt`. On it, sign-off's slack, clocks and
+parasitics checks passed and electrical is open with its row in `signoff/pending`
+(build/signoff/run7i_timing). The whole sign-off of the third ECO (build/signoff/run7g) ended with SIGNOFF
+OPEN: 26 checks passed (routing, drc, lvs, gatesim, clocks and ir among them). The project's own checks of
+that `make signoff`: four-state reset, slices (11,792 registers, largest move 0.000 um), utilization
+53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 286 to 512 ps at SS), SLVT share
+(0.60%) and scan shift (9 chains, 4,351 bits) passed. Its views step wrote the hand-off views of the ECO's
+database and every view check passed (abstract, SS and FF models against the block's timing, both SDC
+views read back; runs/run7_eco3.rst). `runs/signoff.csv` holds the recorded figures; its slack, area and
+power figures are those of build/signoff/run7i_record, the others those of run7g.
 
 ## Build and test
 
@@ -75,7 +81,7 @@ the flow through global placement with `check_unconstrained` and the floorplan c
 on the placed database. It takes about 17 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
-`make global_route`, `make route`, `make eco_repair`, `make eco` and `make finish` (GDS). Each stage saves its database under
+`make global_route`, `make route`, `make eco_repair`, `make eco`, `make eco_vt` and `make finish` (GDS). Each stage saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes. `FLOW_VARIANT` in the
 environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). Two settings come from the
 environment and enter the stage keys:
@@ -93,7 +99,10 @@ environment and enter the stage keys:
   drivers (`flow/eco_local.tcl`); and the repaired block is routed again from no wires
   (`flow/eco_route.tcl`), where every net that the repairs left routed keeps its own global routes.
   `make eco_repair` runs the first two sessions alone; they are stamped apart from the routing, so that
-  a run that stops during the ECO's routing resumes there.
+  a run that stops during the ECO's routing resumes there. The stage `eco_vt` (`flow/eco_vt.tcl`) then
+  mends the setup, hold and slew misses that the routed block still has, on its own extraction, by
+  swapping cells between the kit's R, L and SL flavours, which share one layout, so that nothing is
+  routed again.
 
 The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
 the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
@@ -128,46 +137,54 @@ slices, utilization, clock, SLVT share, scan shift and the views), and fails if 
 
 ## Open items
 
-Closed by run 7 (runs/run7_route.rst, runs/run7_eco.rst, runs/run7_eco2.rst, runs/run7_eco3.rst):
-detailed routing, drc and lvs, and the clocks class. The route stage took run 7's placement to zero
-markers in 13 passes (2 h 35 min at 13 threads), and the ECO's routing took the repaired block to zero
-markers again (22 passes, 2 h 14 min of detailed routing in the third ECO). The GDS has no short and no
+Closed by run 7 (runs/run7_route.rst, runs/run7_eco.rst to runs/run7_eco4.rst): detailed routing, drc
+and lvs, the clocks class, and slack. The route stage took run 7's placement to zero markers in 13 passes
+(2 h 35 min at 13 threads), and the ECO's routing took the repaired block to zero markers again (15
+passes, 2 h 39 min of detailed routing in the fourth ECO). The GDS of the third ECO has no short and no
 open, and no deck marker outside the classes that stock blocks break too. The clocks check passed at every
-corner in both modes with the second and third ECOs (clocks attempt 3): each late port register below a
-clock gate gets a copy of that gate beside it, clocked from a nearby ungated tree net, and core_clk port
-skew is 20.0 ps at SS with the clock-pin slew at 51.7 ps (third ECO). The two attempts before it missed:
-one tree for gated and ungated registers (run 7 without the ECO, 114.8 ps on 4 registers) and moving the
-late registers onto their gate's output net (first ECO, 72.9 ps, and a clock-pin slew of 111.2 ps).
+corner in both modes with the second, third and fourth ECOs (clocks attempt 3): each late port register
+below a clock gate gets a copy of that gate beside it, clocked from a nearby ungated tree net; core_clk port
+skew is 23.3 ps at SS with a clock slew of 54.0 ps after the fourth ECO and `eco_vt`. The two attempts
+before it missed: one tree for gated and ungated registers (run 7 without the ECO, 114.8 ps on 4 registers)
+and moving the late registers onto their gate's output net (first ECO, 72.9 ps, and a clock-pin slew of
+111.2 ps). Slack is met in both modes at every corner after the fourth ECO and the `eco_vt` stage
+(build/signoff/run7i_timing: setup +10.4 ps at SS, hold +3.1 ps at FF), the fifth attempt at that class.
 
-Still open, each with its row in `signoff/pending`:
+Still open, with its row in `signoff/pending`:
 
-- Slack and electrical, after three ECOs on run 7's routed block, each of which routed the block to zero
-  markers and was signed off whole:
+- Electrical, after four ECOs on run 7's routed block, each routed to zero markers:
 
   | ECO | setup at SS | output setup | hold at FF | slew pins at SS | what its repair session missed |
   |---|---|---|---|---|---|
   | 1, 0299085 (run7e) | -87.1 ps | -7.4 ps | -46.1 ps | 87 | new nets timed with no wire (EST-0027) |
   | 2, 763ccbd (run7f) | -119.1 ps | -18.2 ps | -4.1 ps | 84, 1 capacitance pin | nets on touched cells re-estimated from placement |
   | 3, e24c6a2 (run7g) | -80.4 ps | -61.6 ps | -3.4 ps | 61 | the read-back of the routed nets removed every other net's wire |
+  | 4, d80ea89 (flow report) | -100.6 ps | -100.6 ps | -0.1 ps | 37 (flow's count) | a few tens of nets routed again much longer than read back or estimated |
+  | 4 and `eco_vt`, 65e200e (run7i_timing) | +10.4 ps | met | +3.1 ps | 21 | (threshold-voltage swaps, no routing) |
 
-  The third ECO reads the extraction back after each repair round and repairs the hold and slew misses
-  that the resizer leaves on that view itself (`flow/eco_local.tcl`); its session saw +10.0 ps of setup,
-  +8.0 ps of hold at FF and no slew miss. But a SPEF read replaces the parasitics of every net, so the
-  3,174 nets that were not read back were timed with no wire after each read-back (runs/run7_eco3.rst).
-- d80ea89 merges the placement estimate of those nets into each read-back, scales the estimate's wire
-  capacitance by 1.3 (the extraction is 1.20 to 1.49 times the estimate on nets above 1 fF of wire) and
-  reads hold again after legalisation. Its repair session alone, run on run 7 in a separate worktree, met
-  the setup margin after three rounds and needed 9 endpoint hold buffers instead of 462. The ECO with it
-  was started on run 7 (`make finish FLOW_VARIANT=run7`) and has no result in this README.
-- Slew: a driver buffer does not mend a long net (the worst pin, 537 ps, is on a 104 um net that the slew
-  step's BUFx6f drives); the ECO does not yet split the loads of such nets along the wire.
-- The ECO runs in three sessions: the port registers' clocks, the repairs (about 25 minutes together at 13
-  threads), then the routing of the repaired block from no wires, in which every net that the repairs left
-  routed gets back its own global routes. Routing from no wires with the block's wires not loaded is what
-  fits the machine: runs that kept the wires were stopped by the kernel at 46 to 49 GB (session 5). The
-  ECO's router peaked at 47.8 GB resident on run 7, with a 16 GB swap file added to the machine.
-- Release 1.0 is not declared: no `make signoff` from a clean checkout has been run to its end at the
-  current commit.
+  The fourth ECO merges the placement estimate of the nets that are not read back into each read-back, and
+  scales the estimate's wire capacitance by 1.3; its session met +10.0 ps of setup and +7.8 ps of hold at
+  FF with 75 resizer and 14 endpoint hold buffers (462 in the third). On the routed block 21 endpoints
+  missed setup, the worst three being output ports at about -100 ps: nets on a resized cell were read back
+  at their old extraction and then routed again up to 16 fF longer (runs/run7_eco4.rst). The whole sign-off
+  of the fourth ECO alone was stopped at its routing check to free memory for the release run, and has no
+  figures.
+- `eco_vt` swaps cells between the kit's R, L and SL flavours, which share one layout, on the extraction of
+  the routed block: 320 cells on the worst setup paths and 8 slew drivers one flavour faster, 7 cells on
+  hold paths one flavour slower, with nothing to route. SLVT went from 0.60% to 0.83% of the cells.
+- Slew: the 21 pins at SS (14 at TT, 11 at FF; worst 482.7 ps against 320 ps) are the loads of seven long
+  nets whose drivers are already SL: two slew-step buffers driving 110 and 124 um, three BUFx2 output-stage
+  drivers over about 90 um, and two nets routed round congestion (44.6 fF of wire over 67.6 um, 25.2 fF
+  over 27.3 um). Each needs a wire change (a larger driver of another footprint, or the loads split along
+  the net), and so another ECO with routing (about 3 hours). The load split of long nets is written on a
+  branch (eco4, 53aa6c4) and was tried alone, not in an ECO.
+- The ECO runs in three sessions and a swap stage: the port registers' clocks, the repairs (about 25
+  minutes together at 13 threads), the routing of the repaired block from no wires, in which every net that
+  the repairs left routed gets back its own global routes, and `eco_vt` (3 minutes). Routing from no wires
+  with the block's wires not loaded is what fits the machine: runs that kept the wires were stopped by the
+  kernel at 46 to 49 GB (runs/run7_route.rst). The ECO's router peaked at 47.7 GB resident on run 7,
+  with a 16 GB swap file added to the machine.
+- Release 1.0 is not declared: the release checkout's `make signoff` has not yet run to its end.
 - The tree of run 7 (`flow/clock_trunk.tcl`): insertion 286 to 512 ps at SS after the third ECO (run 4:
   370 to 541 ps), 3,441 tree cells, 12 levels, clock slew 51.7 ps at TT. Its level-2 nets carry about 50
   fF of wire each, 260 um for clknet_2_0_0_core_clk (mostly on M5 and M6), on one BUFx12 each; at FF the
