@@ -5,16 +5,13 @@ Integration notes
 four copies, one per 100G port. These notes, the interface specification and the hand-off views give what the
 top level needs to place, connect, clock, supply and time the copies without reading the flow.
 
-The figures below come from the views of run 4 (``FLOW_VARIANT=run4``, stages of ecaa5ce). That run's detailed
-routing was stopped after three passes with 7,979 router markers, and its sign-off run ended SIGNOFF OPEN, so
-the block is not signed off. Run 7 has since routed to zero markers and completed four ECOs (0299085,
-763ccbd, e24c6a2 and d80ea89), and the views of the first three final databases were written and checked
-(runs/views_run7.rst before the ECO, runs/run7_eco.rst, runs/run7_eco2.rst and runs/run7_eco3.rst after
-them), with the same pins. After the fourth ECO and the threshold-voltage stage ``eco_vt`` (65e200e),
-sign-off's timing checks pass slack and clocks in both modes at every corner (setup +10.4 ps at SS, hold
-+3.1 ps at FF, core_clk port skew 23.3 ps; build/signoff/run7i_timing, runs/run7_eco4.rst); 21 slew pins
-are still over the limit. The timing tables here stay at run 4 until the views of that database have been
-written and read; every timing figure here will move then. The outline is frozen, and the pins and the M9 straps do not depend on the routing.
+The figures below come from the views of run 7's final database after its fourth ECO (d80ea89) and the
+threshold-voltage stage ``eco_vt`` (65e200e), written by ``make views-only FLOW_VARIANT=run7`` at fb09db0;
+every view check passed (runs/run7_eco4.rst). On that database sign-off's timing checks pass slack and
+clocks in both modes at every corner (setup +10.4 ps at SS, hold +3.1 ps at FF, core_clk port skew 23.3 ps;
+build/signoff/run7i_timing), and 21 slew pins are still over the limit, so the block is not signed off. Its
+pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
+and the straps do not depend on the routing. Figures from other runs name their run.
 
 Views
 -----
@@ -56,7 +53,7 @@ signoff`` fails when a view is missing or one of the view checks fails.
    * - pin map
      - ``pinmap.csv``, ``pinmap.rst``
      - ``flow/views/pinmap.py`` from the database and both SDC views. The pin map document
-       (doc/pinmap.rst) is the table of run 4, copied by ``make pinmap_table``.
+       (doc/pinmap.rst) is the table of run 7, copied by ``make pinmap_table FLOW_VARIANT=run7``.
    * - slice placement
      - ``slices/``
      - ``slices.py`` and ``slices.tcl`` of the checkout, and the table of positions that the run placed.
@@ -117,9 +114,9 @@ edges.
        3 to 8 in the gap east of it, each ``scan_in`` west of its ``scan_out``.
 
 Several inputs present a large load to the top's drivers, the port's net inside the block. In the SS model the
-largest pin capacitances are 23.8 fF on ``ctl_in_data``, 14.4 fF on ``fabric_clk``, 13.0 fF on
-``ctl_in_last``, 11.0 fF on ``core_clk``, 10.2 fF on ``fabric_rst_n`` and 8.8 fF on ``rx_valid``. The
-``rx_data`` pins are at most 2.0 fF.
+largest pin capacitances are 24.1 fF on ``ctl_in_data``, 14.4 fF on ``fabric_clk``, 12.0 fF on
+``ctl_in_last``, 11.9 fF on ``ctl_in_valid``, 8.8 fF on ``ctl_out_ready`` and 8.4 fF on ``test_mode``. The
+``rx_data`` pins are at most 2.4 fF and ``core_clk`` is 1.4 fF.
 
 Clocks at the block's pins
 --------------------------
@@ -128,7 +125,7 @@ The top drives ``core_clk`` and ``fabric_clk`` at the block's pins, and the bloc
 its registers. The port budgets count from the mean arrival at those registers, so the top balances its
 tree to deliver the edge at the block's clock pin that much earlier than at its own registers that exchange
 data with the block. The latencies below are measured from an ideal edge at the pin, without derates, in the
-sessions that wrote the models (run 4).
+sessions that wrote the models (run 7 after ``eco_vt``).
 
 .. list-table::
    :header-rows: 1
@@ -141,28 +138,28 @@ sessions that wrote the models (run 4).
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 336.9
-     - 385.9
-     - 462.7
+     - 294.1
+     - 347.4
+     - 479.3
    * - ``core_clk``
      - FF
-     - 205.5
-     - 238.1
-     - 300.5
+     - 184.3
+     - 221.3
+     - 333.6
    * - ``fabric_clk``
      - SS
-     - 90.7
-     - 97.2
-     - 103.9
+     - 106.0
+     - 110.0
+     - 114.6
    * - ``fabric_clk``
      - FF
-     - 60.2
-     - 65.5
      - 70.5
+     - 73.0
+     - 75.8
 
 The earliest and latest figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-Sign-off's own mean arrival is later (``core_clk`` 438.2 ps at SS and 257.1 ps at FF, ``fabric_clk`` 154.0 ps
-and 83.3 ps). A session that differed from the models' only in keeping the block's BUFx2_ASAP7_75t_R driver on
+In run 4, sign-off's own mean arrival was later than the models' (``core_clk`` 438.2 ps at SS and 257.1 ps
+at FF, ``fabric_clk`` 154.0 ps and 83.3 ps, against 385.9, 238.1, 97.2 and 65.5 ps in its models). A session that differed from the models' only in keeping the block's BUFx2_ASAP7_75t_R driver on
 the clock pins gave exactly those figures: the driver's slow edge into the pin's 11 fF to 14 fF costs 52 ps
 and 57 ps at SS and 19 ps and 18 ps at FF. A top that balances against sign-off's figures is off by that
 much, and a top whose edge at the pin is slower than an ideal one adds its own share the same way.
@@ -224,12 +221,12 @@ buffer, so neither rests on the row buffer's typical-only view and neither is ma
 
 ``tests/views/model_check.py`` holds every arc table against the block's own timing in the same session and
 on the model's own terms: setup, hold and clock-tree arcs must equal it within 1 ps for each transition, and
-an output arc must not be earlier than it by more than 1 ps. In run 4 it compared 1,158 tables at each
+an output arc must not be earlier than it by more than 1 ps. In run 7 after ``eco_vt`` it compared 1,158 tables at each
 corner, and the largest difference on setup, hold and clock-tree arcs was 0.001 ps. It also prints what
 the top must keep beyond the models, per bus, taking the top to derate the models' delay arcs by the same 5%
 as its own cells.
 
-.. list-table:: Margin the top must keep beyond the models (run 4, ps)
+.. list-table:: Margin the top must keep beyond the models (run 7 after ``eco_vt``, ps)
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
@@ -241,31 +238,31 @@ as its own cells.
      - Output hold SS
      - Output hold FF
    * - ``rx_data``, ``rx_valid``
-     - 37.4
-     - 21.8
-     - 37.8
-     - 22.2
+     - 27.9
+     - 15.9
+     - 28.3
+     - 16.2
      -
      -
    * - ``ctl_*`` inputs
-     - 25.3
-     - 13.5
-     - 11.7
-     - 7.4
+     - 26.4
+     - 14.3
+     - 12.2
+     - 7.9
      -
      -
    * - ``core_rst_n``, ``fabric_rst_n``
-     - 23.0
-     - 14.0
+     - 22.9
+     - 13.7
      - 23.3
-     - 14.2
+     - 13.9
      -
      -
    * - ``scan_in``
-     - 35.5
-     - 21.0
-     - 36.2
-     - 21.4
+     - 37.0
+     - 20.1
+     - 37.3
+     - 20.3
      -
      -
    * - ``dec_*``
@@ -273,38 +270,39 @@ as its own cells.
      -
      -
      -
-     - 57.4
-     - 31.2
+     - 51.3
+     - 29.0
    * - ``trig_fire``
      -
      -
      -
      -
-     - 15.1
-     - 7.9
+     - 16.3
+     - 8.3
    * - ``ctl_*`` outputs
      -
      -
      -
      -
-     - 47.6
-     - 25.6
+     - 41.4
+     - 19.7
    * - ``scan_out``
      -
      -
      -
      -
-     - 22.3
-     - 11.0
+     - 20.4
+     - 10.7
 
 Setup at the top's registers that take the block's outputs needs no margin beyond the models. The hold margin
-to leave at the boundary is therefore 37.8 ps at SS and 22.2 ps at FF on the block's inputs, and 57.4 ps at
-SS and 31.2 ps at FF at the top's registers that take its outputs. Timing the boundary flat, with the
+to leave at the boundary is therefore 37.3 ps at SS and 20.3 ps at FF on the block's inputs (``scan_in``; 28.3
+ps and 16.2 ps on ``rx_*``), and 51.3 ps at SS and 29.0 ps at FF at the top's registers that take its outputs
+(``dec_data``). Timing the boundary flat, with the
 block's netlist and SPEF, removes the need for these margins. That flat run has not been made.
 
 In the same sessions, on the block's own terms with derates and uncertainty but without driving cells, every
-port met its budget at both corners. The least setup slack was 27.3 ps (``dec_word`` at SS) and the least
-hold slack 3.2 ps (``fabric_rst_n`` at FF).
+port met its budget at both corners. The least setup slack was 43.0 ps (``dec_data`` at SS) and the least
+hold slack 11.4 ps (``fabric_rst_n`` at FF).
 
 Resets
 ------
@@ -325,9 +323,11 @@ pad (``flow/floorplan/power_sources.py`` writes them). Each copy must therefore 
 south and west of a VDD bump of the ASIC's grid. A copy placed otherwise needs its drop analysis run again
 with its own points.
 
-At SS, with the testbench workload at 1.0 GHz (56.7 mW for one copy, 19.3 mW of it in the row buffers),
-run 4's static drop from the bumps to the cells was 0.92% on VDD and 0.96% on VSS, against the
-specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
+At SS, with the testbench workload at 1.0 GHz, one copy takes 56.8 mW after ``eco_vt``
+(build/signoff/run7i_record; 19.3 mW of it in the row buffers in the third ECO's run7g). The static drop
+from the bumps to the cells was 1.79% on VDD and 1.18% on VSS in run 7's third ECO (build/signoff/run7g),
+against the specification's 3% per rail; the drop check was not run on the database after ``eco_vt``,
+whose power is 0.06% higher. That is the block's own share of the drop, and the drop of the top's grid and
 package up to the bumps adds to it.
 
 Test
@@ -392,12 +392,12 @@ assigned positions.
 What was run and what was not
 -----------------------------
 
-On run 4's final database ``make views-only FLOW_VARIANT=run4`` wrote every view, and the checks of the
-abstract, the models and the SDC views passed (runs/views_run4.rst). Each check was also seen to fail on a
-hand-edited copy of its view.
-
-``make views`` (which first brings the flow up to date) and ``make signoff`` with the views in it have not
-been run on run 4, whose stage stamps are stale against the current flow scripts.
+On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
+view, and the checks of the abstract, the models and the SDC views passed (runs/run7_eco4.rst). On run 4's
+final database the same target had written every view and passed the same checks (runs/views_run4.rst),
+and each check was also seen to fail on a hand-edited copy of its view. ``make signoff`` ran ``make views``
+on run 7's final databases before the ECO and after the third ECO (runs/views_run7.rst,
+runs/run7_eco3.rst).
 
 Not run: reading the views into a top-level design, routing a top against the abstract, DRC and LVS of a
 top with the GDS, flat timing of a top with the block's netlist and SPEF, the top's drop analysis, and timing

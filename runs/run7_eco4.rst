@@ -181,6 +181,29 @@ nets above with BUFx2 drivers, and two carry far more wire than their span (``ne
 routed round congestion). Each needs a wire change: a larger driver (another footprint), or its loads
 split along the net, which means routing again.
 
+Views of the database after ``eco_vt``
+--------------------------------------
+
+``make views-only FLOW_VARIANT=run7`` at fb09db0 (sessions of 4 threads, 04:51 to 05:09) wrote every
+view to ``build/porpoise_fec/views/run7`` and each view check passed. Excerpts of the checks' own output::
+
+    abstract: build/porpoise_fec/views/run7/porpoise_fec.lef passed: outline 274.752 x 139.860 um, 181 east, 72 north, 22 south, 129 west signal pins, supplies on M9, obstructions on M1 to M9
+    model build/porpoise_fec/views/run7/porpoise_fec_SS.lib: 406 pins, 1158 arc tables compared, tolerance 1.0 ps
+    largest difference, ps: hold 0.001, setup 0.001, tree_max 0.000, tree_min 0.000
+    core_clk rising edge latency to the registers, ps: min 294.1, mean 347.4, max 479.3 (derated 279.4, 347.7, 503.2)
+    fabric_clk rising edge latency to the registers, ps: min 106.0, mean 110.0, max 114.6 (derated 100.7, 110.2, 120.4)
+    dec_data,43.0,151.8,30.8,,,-0.4,51.3
+    model_check: passed
+    model build/porpoise_fec/views/run7/porpoise_fec_FF.lib: 406 pins, 1158 arc tables compared, tolerance 1.0 ps
+    core_clk rising edge latency to the registers, ps: min 184.3, mean 221.3, max 333.6 (derated 175.1, 221.5, 350.3)
+    fabric_clk rising edge latency to the registers, ps: min 70.5, mean 73.0, max 75.8 (derated 67.0, 73.0, 79.6)
+    model_check: passed
+    sdc_check: build/porpoise_fec/views/run7/porpoise_fec_func.sdc reads without a warning and writes back the same 1237 lines
+    sdc_check: build/porpoise_fec/views/run7/porpoise_fec_shift.sdc reads without a warning and writes back the same 1239 lines
+
+The pin map equals run 4's and the earlier run 7 maps apart from the variant name; doc/pinmap.rst was copied
+from it. The integration notes' clock, margin and pin-capacitance tables were redrawn from these models.
+
 Conclusion
 ----------
 

@@ -59,7 +59,9 @@ that `make signoff`: four-state reset, slices (11,792 registers, largest move 0.
 53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 286 to 512 ps at SS), SLVT share
 (0.60%) and scan shift (9 chains, 4,351 bits) passed. Its views step wrote the hand-off views of the ECO's
 database and every view check passed (abstract, SS and FF models against the block's timing, both SDC
-views read back; runs/run7_eco3.rst). `runs/signoff.csv` holds the recorded figures; its slack, area and
+views read back; runs/run7_eco3.rst). The views of the database after `eco_vt` were written by `make
+views-only FLOW_VARIANT=run7`, every view check passed, and the integration notes' timing tables are drawn
+from them (runs/run7_eco4.rst). `runs/signoff.csv` holds the recorded figures; its slack, area and
 power figures are those of build/signoff/run7i_record, the others those of run7g.
 
 ## Build and test
