@@ -138,8 +138,12 @@ log (13 threads, 04:00:04 to 04:03:13)::
 The summary lines that the stage prints after a round (``sta::worst_slack_scene``, ``report_tns``) read
 -579.2 ps of setup at SS after the first round, while ``report_checks`` in the same session gave at least
 +10.2 ps in every path group, and the written database read again with the same extraction gave +10.2 ps
-and no negative slack (a session of 1 thread). Those summary lines are therefore not used to judge the
-stage; the finishing stage's report and sign-off are.
+and no negative slack (a session of 1 thread). A probe of 2 threads that ran the stage's procedures
+step by step on the same database and extraction read +10.2 ps after the 320 setup swaps and -579.2 ps
+after the 7 slew swaps that follow (two BUFx6f slew-step buffers, a BUFx16f, two inverters and two
+registers), while ``find_timing_paths`` in the same session still gave +10.16 ps at ``dec_data[118]``.
+So the timer's kept worst slack goes stale on some swaps, and the paths do not. Those summary lines are
+therefore not used to judge the stage; the finishing stage's report and sign-off are.
 
 The finishing stage's report (``6_corners.rpt``, 04:09)::
 
