@@ -18,7 +18,12 @@
 # After each round of swaps, a cell whose pins lost hold slack below the hold margin (setup swaps) or
 # setup slack below the setup margin (hold swaps) is swapped back and not tried again. Clock gates are
 # not swapped (their delay is clock latency), nor are cells without a twin (the SRAMs).
-# Reads 5_5_eco_routed.odb, writes 5_6_eco_vt.odb and its extraction 5_6_eco_vt.spef.
+# Reads 5_5_eco_routed.odb and writes the swaps to 5_6_eco_vt_swaps.txt (one line each: instance,
+# tab, new master) and the extraction to 5_6_eco_vt.spef. flow/eco_vt_apply.tcl then makes the swaps on
+# 5_5_eco_routed.odb as the router wrote it and writes 5_6_eco_vt.odb. The extraction puts every net's
+# wire into one ordered path, and a database written after it carried wire ends that its DEF does not
+# give: the GDS of the release run of 4ac4e95, streamed from that DEF, lost them, and sign-off's drc and
+# lvs failed (21,667 V1 enclosures by M2 among others; runs/run7_eco4.rst).
 # On run 7 (trial in a session of 2 threads): 335 swaps in three rounds and 7 hold swaps; the
 # database read again with the stage's extraction gave setup +10.2 ps at SS (from -100.6 ps) and hold
 # +3.1 ps at FF (from -0.1 ps). The session's own worst slack after the swaps (sta::worst_slack_scene,
@@ -42,6 +47,11 @@ namespace eval eco_vt {
   variable banned [dict create]
   variable swaps 0
   variable reverted 0
+  # the master of every instance as routed
+  variable routed_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+  }
 }
 
 # the twin of MASTER one flavour faster (step 1) or slower (step -1), or "NULL"
@@ -239,5 +249,16 @@ puts "eco vt: $eco_vt::swaps swaps kept, $eco_vt::reverted swapped back"
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/5_6_eco_vt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_vt.sdc
+# the swaps, against the masters that the routed block was read with
+set stream [open $::env(RESULTS_DIR)/5_6_eco_vt_swaps.txt w]
+set written 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $eco_vt::routed_masters $name] &&
+      [dict get $eco_vt::routed_masters $name] ne [[$inst getMaster] getName]} {
+    puts $stream "$name\t[[$inst getMaster] getName]"
+    incr written
+  }
+}
+close $stream
+puts "eco vt: $written swaps written to 5_6_eco_vt_swaps.txt"

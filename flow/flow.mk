@@ -82,7 +82,7 @@ ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
 ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_local.tcl flow/spef_subset.py flow/port_clock.tcl)
 ECO_KEY := $(call stage_key,$(ECO_REPAIR_KEY) $(ECO_SETTINGS),flow/eco_route.tcl)
 # threshold-voltage swaps on the routed block, with no routing (flow/eco_vt.tcl)
-ECO_VT_KEY := $(call stage_key,$(ECO_KEY),flow/eco_vt.tcl)
+ECO_VT_KEY := $(call stage_key,$(ECO_KEY),flow/eco_vt.tcl flow/eco_vt_apply.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_VT_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
 .PHONY: scan cts global_route route eco_repair eco eco_vt finish
@@ -149,6 +149,7 @@ $(STAMPS)/eco_vt-$(ECO_VT_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
 	test -f $(RESULTS)/5_5_eco_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_routed.odb
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
+	$(LAYOUT) run RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_apply
 	cp $(RESULTS)/5_6_eco_vt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_6_eco_vt.sdc $(RESULTS)/5_route.sdc
 	touch $@

@@ -186,7 +186,16 @@ Still open, with its row in `signoff/pending`:
   with the block's wires not loaded is what fits the machine: runs that kept the wires were stopped by the
   kernel at 46 to 49 GB (runs/run7_route.rst). The ECO's router peaked at 47.7 GB resident on run 7,
   with a 16 GB swap file added to the machine.
-- Release 1.0 is not declared: the release checkout's `make signoff` has not yet run to its end.
+- Release 1.0 is not declared. `make signoff` with the default settings ran to its end in a clean clone
+  of 4ac4e95 (route stage from 03:47, sign-off and own checks by 10:40; runs/release_run1.rst). Every
+  stage repeated run 7's figures, and sign-off passed slack, clocks, ir, power, gatesim, equiv and 18 other
+  checks, but failed routing, drc and lvs: `eco_vt` wrote its database after the extraction had put every
+  wire into one ordered path, and the GDS streamed from that database's DEF lost wire ends (51,489 markers
+  of the routing check, 21,667 V1 enclosures by M2 in the deck, 5 wire ends at SI pins in lvs). The stage
+  now writes only its list of swaps, which a session of its own makes on the database as the router wrote
+  it (`flow/eco_vt_apply.tcl`). On run 7 with the fix, sign-off's drc and lvs pass again (build/signoff/run7j_layout). The release run at the commit with that fix needs only
+  `eco_vt`, the finishing stage and sign-off (about an hour), since every earlier stage's key is
+  unchanged.
 - The tree of run 7 (`flow/clock_trunk.tcl`): insertion 286 to 512 ps at SS after the third ECO (run 4:
   370 to 541 ps), 3,441 tree cells, 12 levels, clock slew 51.7 ps at TT. Its level-2 nets carry about 50
   fF of wire each, 260 um for clknet_2_0_0_core_clk (mostly on M5 and M6), on one BUFx12 each; at FF the
