@@ -9,7 +9,8 @@ The figures below come from the views of run 7's final database after its fourth
 threshold-voltage stage ``eco_vt`` (65e200e), written by ``make views-only FLOW_VARIANT=run7`` at fb09db0;
 every view check passed (runs/run7_eco4.rst). On that database sign-off's timing checks pass slack and
 clocks in both modes at every corner (setup +10.4 ps at SS, hold +3.1 ps at FF, core_clk port skew 23.3 ps;
-build/signoff/run7i_timing), and 21 slew pins are still over the limit, so the block is not signed off. Its
+build/signoff/run7i_timing) and, with the database written as 046099b writes it, drc, lvs and routing
+pass (build/signoff/run7j_layout); 21 slew pins are still over the limit, so the block is not signed off. Its
 pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
 and the straps do not depend on the routing. Figures from other runs name their run.
 

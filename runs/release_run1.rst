@@ -26,8 +26,10 @@ Sign-off (``build/signoff/full`` of the release build; SIGNOFF FAIL, 24 checks p
   (gds/wires: 5 wires, vias or pins of the database missing from the GDS, on M2 at the SI pins of five
   SDFHx1 registers).
 
-The project's own checks of the same ``make signoff``: xcheck, slices, utilization, clock (core_clk 17,379
-sinks, 3,441 tree cells 12 deep, insertion 287 to 514 ps at SS) and SLVT share (0.83%) passed.
+The project's own checks of the same ``make signoff`` passed: xcheck, slices (11,792 registers, largest
+move 0.000 um), utilization, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 287 to 514
+ps at SS), SLVT share (0.83%), scan shift (9 chains, 4,351 bits) and the views (abstract, SS and FF models
+and both SDC views checked). The target ended with ``make signoff: failed: signoff`` at 10:47.
 
 Cause
 -----

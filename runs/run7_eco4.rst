@@ -119,7 +119,11 @@ reads the ECO's routed block (``5_5_eco_routed.odb``), extracts it and, on that 
 - a cell whose pins lose hold slack below 3 ps (setup swaps) or setup slack below 10 ps (hold swaps) is
   swapped back and not tried again. Clock gates and cells without a twin are not swapped.
 
-It writes ``5_6_eco_vt.odb``, which the stage copies over ``5_route.odb`` for the finishing stage. Stage
+At 65e200e it wrote ``5_6_eco_vt.odb``, which the stage copies over ``5_route.odb`` for the finishing
+stage; since 046099b it writes only the list of its swaps, and ``flow/eco_vt_apply.tcl`` makes them on the
+routed block as the router wrote it, because a database written after the extraction lost wire ends in
+the GDS (runs/release_run1.rst). The figures below are those of 65e200e; the fix changes no master and
+no timing. Stage
 log (13 threads, 04:00:04 to 04:03:13)::
 
    eco routed: slow setup WNS -100.6 ps, hold WNS 15.3 ps

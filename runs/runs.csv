@@ -26,3 +26,4 @@ run7-eco-8,e24c6a2 ECO (hold and slew misses of the read-back view repaired at e
 run7-eco-9,"d80ea89 ECO (placement estimate of the nets not read back merged into each read-back, its wire capacitance scaled by 1.3, hold read again after legalisation) on run 7's routed database",GDS; flow's final report (the whole sign-off build/signoff/run7h was stopped at its routing check),-100.6,-466.5,-0.1,0,"0 router markers after 15 passes (56,972 after pass 0)",,"repair: 1,193+4 slew buffers, setup read back -103.6 to +10.0 ps in three rounds, 75 resizer and 14 endpoint hold buffers, last view +10.0 ps setup, +7.8 ps hold at FF, no slew miss; 2,082 cells changed, 3,584 nets rerouted; detailed routing 2 h 39 min at 13 threads, peak 47.7 GB; 21 endpoints under 0 at SS, the worst three output ports; 745 nets read back and then routed again came out up to 16.0 fF longer; see run7_eco4.rst"
 run7-vt-1,"65e200e eco_vt (threshold-voltage swaps on the routed block, no routing) after run7-eco-9",GDS and sign-off's timing checks (build/signoff/run7i_timing; figures recorded by build/signoff/run7i_record),10.4,0,3.1,0,no routing (the wires of run7-eco-9),15789,"335 swaps (320 setup, 8 slew, 7 hold), 0 swapped back, 3 min at 13 threads; slack passed in both modes at every corner, clocks passed (port skew 23.3 ps, clock slew 54.0 ps), parasitics passed; electrical open: 21 slew pins at SS, 14 at TT, 11 at FF (worst 482.7 ps) on seven long nets with SL drivers; power 56.75 mW; SLVT 0.83%; see run7_eco4.rst"
 release-1,"4ac4e95, make signoff with the default settings in a clean clone (stages to global routing from the same build folder's clean-clone run of 0299085, equal keys)",GDS and whole sign-off (build/signoff/full of the release build),10.4,0,3.1,0,"0 router markers in the route stage (13 passes) and in the ECO's routing; sign-off's routing check 51,489 markers",15789,"SIGNOFF FAIL, 24 checks passed: slack, clocks (port skew 23.3 ps), ir (1.62%/1.17%), power 56.75 mW, gatesim, equiv among them; electrical open (21/14/11 slew pins); routing, drc (V1.M2.EN.2 21,667 and four more classes) and lvs (5 wire ends at SI pins) failed: eco_vt wrote its database after the extraction had re-encoded every wire, and the GDS from its DEF lost wire ends; every stage repeated run 7's figures; see release_run1.rst"
+run7-vt-2,"046099b eco_vt (swaps made by flow/eco_vt_apply.tcl on the routed block as the router wrote it) after run7-eco-9",GDS and sign-off's layout checks (build/signoff/run7j_layout),10.2,0,3.1,0,"sign-off's routing check passed (0 markers); drc and lvs passed",15789,"334 swaps (335 kept, one instance swapped twice); 5_6_eco_vt.odb 325.7 MB, the router's size (287 MB at 65e200e); flow report unchanged (setup +10.2 ps at SS, hold +3.1 ps at FF); see release_run1.rst"

@@ -21,11 +21,12 @@ to zero markers and meets setup and hold on sign-off's timing checks; 21 slew pi
 Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
 stage of b56b225 (the router's own pass limit), the ECO stages of d80ea89, which set the port registers'
 clocks, repair the routed block on its extraction and route it again, and the `eco_vt` stage of 65e200e,
-which swaps threshold-voltage flavours on the routed block (runs/run7_eco4.rst). Its final database was
-judged by sign-off's timing checks (build/signoff/run7i_timing: `signoff run --only
-slack,electrical,clocks,parasitics`) and by the checks that record the area and power
-(build/signoff/run7i_record: `--only slack,power,placement --record`). The other checks were not run on
-that database; their column gives the whole sign-off run build/signoff/run7g of the third ECO (e24c6a2,
+which swaps threshold-voltage flavours on the routed block (runs/run7_eco4.rst), with its database
+written as 046099b writes it (runs/release_run1.rst). Its final database was judged by sign-off's timing
+checks (build/signoff/run7i_timing: `signoff run --only slack,electrical,clocks,parasitics`), by the
+checks that record the area and power (build/signoff/run7i_record: `--only slack,power,placement
+--record`) and by the layout checks (build/signoff/run7j_layout: `--only drc,lvs,routing`). For the other
+checks the column gives the whole sign-off run build/signoff/run7g of the third ECO (e24c6a2,
 runs/run7_eco3.rst) on the same routed placement. The column "before the ECO" gives run 7's figures
 without any ECO (build/signoff/run7b, runs/run7_route.rst). The first and second ECOs (0299085,
 build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst and runs/run7_eco2.rst.
@@ -35,8 +36,8 @@ build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst 
 | core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.4 ps at SS on extracted routed wires, both modes; output ports met | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7 with `eco_vt`, run7i_timing |
 | hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, both modes | +13.7 ps at SS; -19.6 ps at FF (84) | run 7 with `eco_vt`, run7i_timing |
 | global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20), in the route stage and in the ECO | 0 | run 7 |
-| detailed routing | no DRC marker | 0 router markers after 15 passes of the fourth ECO's routing (`eco_vt` routes nothing) | 0 markers after 13 passes | run 7 |
-| drc, lvs | no class beyond a stock block's; no short | drc and lvs passed, no short or open in the GDS | passed | run 7, third ECO, run7g |
+| detailed routing | no DRC marker | 0 router markers after 15 passes of the fourth ECO's routing (`eco_vt` routes nothing); sign-off's routing check passed | 0 markers after 13 passes | run 7 with `eco_vt` (046099b), run7j_layout |
+| drc, lvs | no class beyond a stock block's; no short | drc and lvs passed, no short or open in the GDS | passed | run 7 with `eco_vt` (046099b), run7j_layout |
 | clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 23.3 ps; clock slew 54.0 ps | 114.8 ps on 4; 51.8 ps | run 7 with `eco_vt`, run7i_timing |
 | slew, capacitance | 320 ps; Liberty capacitance | 21 pins over at SS (worst 482.7 ps), 14 at TT, 11 at FF; capacitance met | 471 pins (worst 821 ps); capacitance met | run 7 with `eco_vt`, run7i_timing |
 | latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, third ECO, run7g |
@@ -51,9 +52,11 @@ build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst 
 | planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,789 um2 after the fourth ECO and `eco_vt` | 15,574 um2 | run 7 with `eco_vt`, run7i_record |
 | RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, third ECO, run7g |
 
-No whole sign-off run has yet been made of the database with `eco_vt`. On it, sign-off's slack, clocks and
-parasitics checks passed and electrical is open with its row in `signoff/pending`
-(build/signoff/run7i_timing). The whole sign-off of the third ECO (build/signoff/run7g) ended with SIGNOFF
+The database with `eco_vt` was signed off whole once, in the release run of 4ac4e95 (SIGNOFF FAIL: 24
+checks passed, electrical open, and routing, drc and lvs failed on wire ends that the stage's database
+lost; runs/release_run1.rst). With the fix of 046099b, which changes no cell and no timing, run 7's
+database passes routing, drc and lvs (build/signoff/run7j_layout) and slack, clocks and parasitics
+(build/signoff/run7i_timing); electrical is open with its row in `signoff/pending`. The whole sign-off of the third ECO (build/signoff/run7g) ended with SIGNOFF
 OPEN: 26 checks passed (routing, drc, lvs, gatesim, clocks and ir among them). The project's own checks of
 that `make signoff`: four-state reset, slices (11,792 registers, largest move 0.000 um), utilization
 53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 286 to 512 ps at SS), SLVT share
@@ -104,7 +107,8 @@ environment and enter the stage keys:
   a run that stops during the ECO's routing resumes there. The stage `eco_vt` (`flow/eco_vt.tcl`) then
   mends the setup, hold and slew misses that the routed block still has, on its own extraction, by
   swapping cells between the kit's R, L and SL flavours, which share one layout, so that nothing is
-  routed again.
+  routed again; a session of its own (`flow/eco_vt_apply.tcl`) makes the chosen swaps on the routed
+  block as the router wrote it.
 
 The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
 the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
@@ -187,15 +191,16 @@ Still open, with its row in `signoff/pending`:
   kernel at 46 to 49 GB (runs/run7_route.rst). The ECO's router peaked at 47.7 GB resident on run 7,
   with a 16 GB swap file added to the machine.
 - Release 1.0 is not declared. `make signoff` with the default settings ran to its end in a clean clone
-  of 4ac4e95 (route stage from 03:47, sign-off and own checks by 10:40; runs/release_run1.rst). Every
+  of 4ac4e95 (route stage from 03:47, sign-off and own checks by 10:47; runs/release_run1.rst). Every
   stage repeated run 7's figures, and sign-off passed slack, clocks, ir, power, gatesim, equiv and 18 other
   checks, but failed routing, drc and lvs: `eco_vt` wrote its database after the extraction had put every
   wire into one ordered path, and the GDS streamed from that database's DEF lost wire ends (51,489 markers
   of the routing check, 21,667 V1 enclosures by M2 in the deck, 5 wire ends at SI pins in lvs). The stage
   now writes only its list of swaps, which a session of its own makes on the database as the router wrote
-  it (`flow/eco_vt_apply.tcl`). On run 7 with the fix, sign-off's drc and lvs pass again (build/signoff/run7j_layout). The release run at the commit with that fix needs only
-  `eco_vt`, the finishing stage and sign-off (about an hour), since every earlier stage's key is
-  unchanged.
+  it (`flow/eco_vt_apply.tcl`). On run 7 with the fix (046099b), sign-off's drc, lvs and routing pass
+  again (build/signoff/run7j_layout). The release run at a commit with that fix needs only `eco_vt`, the
+  finishing stage and sign-off (about an hour), since every earlier stage's key is unchanged; the
+  release build was taken through the first two of them at 046099b.
 - The tree of run 7 (`flow/clock_trunk.tcl`): insertion 286 to 512 ps at SS after the third ECO (run 4:
   370 to 541 ps), 3,441 tree cells, 12 levels, clock slew 51.7 ps at TT. Its level-2 nets carry about 50
   fF of wire each, 260 um for clknet_2_0_0_core_clk (mostly on M5 and M6), on one BUFx12 each; at FF the
