@@ -5,12 +5,13 @@ Integration notes
 four copies, one per 100G port. These notes, the interface specification and the hand-off views give what the
 top level needs to place, connect, clock, supply and time the copies without reading the flow.
 
-The figures below come from the views of run 7's final database after its fourth ECO (d80ea89) and the
-threshold-voltage stage ``eco_vt`` (65e200e), written by ``make views-only FLOW_VARIANT=run7`` at fb09db0;
-every view check passed (runs/run7_eco4.rst). On that database sign-off's timing checks pass slack and
-clocks in both modes at every corner (setup +10.4 ps at SS, hold +3.1 ps at FF, core_clk port skew 23.3 ps;
-build/signoff/run7i_timing) and, with the database written as 046099b writes it, drc, lvs and routing
-pass (build/signoff/run7j_layout); 21 slew pins are still over the limit, so the block is not signed off. Its
+The figures below come from the views of release 1.0: ``make signoff`` at d63b9c0 in a clean clone, flow
+variant ``base`` (runs/release_run2.rst), whose block is run 7's design after its fourth ECO (d80ea89) and
+the threshold-voltage stage ``eco_vt``. Every view check passed, and both models and their port figures equal,
+apart from the variant's name, those of run 7 written by ``make views-only FLOW_VARIANT=run7`` at fb09db0
+(runs/run7_eco4.rst). Sign-off of the release run ended SIGNOFF OPEN with 27 checks passed: slack and clocks
+in both modes at every corner (setup +10.4 ps at SS, hold +3.1 ps at FF, core_clk port skew 23.3 ps),
+routing, drc, lvs and ir among them; 21 slew pins are still over the limit, so the block is not signed off. Its
 pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
 and the straps do not depend on the routing. Figures from other runs name their run.
 
@@ -54,7 +55,7 @@ signoff`` fails when a view is missing or one of the view checks fails.
    * - pin map
      - ``pinmap.csv``, ``pinmap.rst``
      - ``flow/views/pinmap.py`` from the database and both SDC views. The pin map document
-       (doc/pinmap.rst) is the table of run 7, copied by ``make pinmap_table FLOW_VARIANT=run7``.
+       (doc/pinmap.rst) is the table of the release run (variant ``base``), copied by ``make pinmap_table``.
    * - slice placement
      - ``slices/``
      - ``slices.py`` and ``slices.tcl`` of the checkout, and the table of positions that the run placed.
@@ -324,11 +325,9 @@ pad (``flow/floorplan/power_sources.py`` writes them). Each copy must therefore 
 south and west of a VDD bump of the ASIC's grid. A copy placed otherwise needs its drop analysis run again
 with its own points.
 
-At SS, with the testbench workload at 1.0 GHz, one copy takes 56.8 mW after ``eco_vt``
-(build/signoff/run7i_record; 19.3 mW of it in the row buffers in the third ECO's run7g). The static drop
-from the bumps to the cells was 1.79% on VDD and 1.18% on VSS in run 7's third ECO (build/signoff/run7g),
-against the specification's 3% per rail; the drop check was not run on the database after ``eco_vt``,
-whose power is 0.06% higher. That is the block's own share of the drop, and the drop of the top's grid and
+At SS, with the testbench workload at 1.0 GHz, one copy takes 56.75 mW, 19.32 mW of it in the row buffers
+(release run, sign-off's power check). The static drop from the bumps to the cells is 1.62% on VDD (10.2 mV)
+and 1.17% on VSS (7.4 mV) in the same run, against the specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
 package up to the bumps adds to it.
 
 Test
@@ -393,7 +392,8 @@ assigned positions.
 What was run and what was not
 -----------------------------
 
-On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
+The release run (``make signoff`` at d63b9c0 in a clean clone, runs/release_run2.rst) wrote every view of
+release 1.0 and passed the checks of the abstract, both models and both SDC views. On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
 view, and the checks of the abstract, the models and the SDC views passed (runs/run7_eco4.rst). On run 4's
 final database the same target had written every view and passed the same checks (runs/views_run4.rst),
 and each check was also seen to fail on a hand-edited copy of its view. ``make signoff`` ran ``make views``

@@ -30,7 +30,9 @@ check-scan:
 	FLOW_HOME=$(FLOW_HOME) tests/scan/shift $(SCAN_NETLIST) $(SCAN_CHAINS) $(WORK_HOME)/scan
 
 # the whole sign-off, the project's own checks on the final layout and the hand-off views; each step
-# runs even when an earlier one fails, and the target fails if any did
+# runs even when an earlier one fails, and the target fails if any did. signoff run ends with status 0 on
+# an OPEN verdict (its misses listed in signoff/pending), so the last line names the verdict from the
+# report, and a report that cannot be read fails the target
 SIGNOFF_OUT ?= build/signoff/full
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -43,5 +45,8 @@ signoff: finish layout_picture
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json) \
+	  || { verdict=unread; failed="$$failed verdict"; }; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed (sign-off verdict $$verdict)"; exit 1; fi; \
+	if [ "$$verdict" = PASS ]; then echo "make signoff: every step passed; SIGNOFF PASS"; \
+	else echo "make signoff: no step failed; sign-off verdict $$verdict, not signed off (open items in signoff/pending)"; fi

@@ -7,65 +7,63 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec of run 7, cells coloured by unit, row buffers flush south](doc/layout.png)
+![Routed porpoise_fec of release 1.0, cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of run 7 with the fourth ECO
-and the threshold-voltage stage (layout stages of 2394ea2, routed by the route stage of b56b225, ECO of
-d80ea89, `eco_vt` of 65e200e). Every standard cell is coloured by its unit, which is taken from the
-register names and, for the synthesized logic, from the registers that the cell feeds. The block is routed
-to zero markers and meets setup and hold on sign-off's timing checks; 21 slew pins at SS remain
-(runs/run7_eco4.rst).
+The picture is drawn by `flow/layout_picture.py` from the final database of the release run of d63b9c0
+(below). Every standard cell is coloured by its unit, which is taken from the register names and, for the
+synthesized logic, from the registers that the cell feeds.
+
+## Release 1.0
+
+Release 1.0 is declared at commit d63b9c0. `make signoff` with the default settings and no environment
+overrides ran at that commit in a clean clone of the repository whose `build/` held only what clean-clone
+runs of this repository had built (runs/release_run2.rst): the stages up to global routing of 0299085, the
+route stage and the ECO of 4ac4e95, and `eco_vt` and the finishing stage of 046099b, each with the same
+content-keyed stage stamp as at d63b9c0, which changes records only. It ended with:
+
+- sign-off: SIGNOFF OPEN, 27 checks passed, electrical open (21 slew pins at SS, 14 at TT and 11 at FF,
+  worst 482.7 ps against 320 ps, on seven long nets), with its row in `signoff/pending`;
+- the project's own checks: four-state reset, slices, utilization, clock, SLVT share and scan shift passed;
+- the views: every view written and checked (abstract, SS and FF models against the block's timing, both SDC views read back), and the pin map.
+
+The block is not signed off: SIGNOFF PASS needs the electrical class, which is open after four ECOs
+(see Open items).
 
 ## Targets and results
 
-Run 7 is the flow variant `run7`: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
-stage of b56b225 (the router's own pass limit), the ECO stages of d80ea89, which set the port registers'
-clocks, repair the routed block on its extraction and route it again, and the `eco_vt` stage of 65e200e,
-which swaps threshold-voltage flavours on the routed block (runs/run7_eco4.rst), with its database
-written as 046099b writes it (runs/release_run1.rst). Its final database was judged by sign-off's timing
-checks (build/signoff/run7i_timing: `signoff run --only slack,electrical,clocks,parasitics`), by the
-checks that record the area and power (build/signoff/run7i_record: `--only slack,power,placement
---record`) and by the layout checks (build/signoff/run7j_layout: `--only drc,lvs,routing`). For the other
-checks the column gives the whole sign-off run build/signoff/run7g of the third ECO (e24c6a2,
-runs/run7_eco3.rst) on the same routed placement. The column "before the ECO" gives run 7's figures
-without any ECO (build/signoff/run7b, runs/run7_route.rst). The first and second ECOs (0299085,
-build/signoff/run7e, and 763ccbd, build/signoff/run7f) are in runs/run7_eco.rst and runs/run7_eco2.rst.
+Every figure in the column "Release 1.0" comes from the release run of d63b9c0 (its sign-off in
+`build/signoff/full` of the release build, its own checks in the log of the same `make signoff`). The
+block there is run 7's design: RTL ff4bdb0, layout stages of 2394ea2 up to global routing, the route
+stage of b56b225, the ECO stages of d80ea89, which set the port registers' clocks, repair the routed block
+on its extraction and route it again, and the `eco_vt` stage of 046099b, which swaps threshold-voltage
+flavours on the routed block (runs/run7_eco4.rst). The column "Before the ECO" gives run 7's figures
+without any ECO (build/signoff/run7b, runs/run7_route.rst).
 
-| Target | Specification | Result | Before the ECO | Run |
-|---|---|---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.4 ps at SS on extracted routed wires, both modes; output ports met | -160.8 ps (273 endpoints); output ports -105.5 ps | run 7 with `eco_vt`, run7i_timing |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, both modes | +13.7 ps at SS; -19.6 ps at FF (84) | run 7 with `eco_vt`, run7i_timing |
-| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 (M2 and M4 at an adjustment of 0.20), in the route stage and in the ECO | 0 | run 7 |
-| detailed routing | no DRC marker | 0 router markers after 15 passes of the fourth ECO's routing (`eco_vt` routes nothing); sign-off's routing check passed | 0 markers after 13 passes | run 7 with `eco_vt` (046099b), run7j_layout |
-| drc, lvs | no class beyond a stock block's; no short | drc and lvs passed, no short or open in the GDS | passed | run 7 with `eco_vt` (046099b), run7j_layout |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 23.3 ps; clock slew 54.0 ps | 114.8 ps on 4; 51.8 ps | run 7 with `eco_vt`, run7i_timing |
-| slew, capacitance | 320 ps; Liberty capacitance | 21 pins over at SS (worst 482.7 ps), 14 at TT, 11 at FF; capacitance met | 471 pins (worst 821 ps); capacitance met | run 7 with `eco_vt`, run7i_timing |
-| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same | run 7, third ECO, run7g |
-| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same | run 7, third ECO, run7g |
-| starting utilization | 54% | 53.98% at the floorplan | same | run 7, own check |
-| outline | about twice as wide as tall | core 270.4 x 135.5 um (1.995 : 1), die 274.8 x 139.9 um | same | outline.py, fc11c86 |
-| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 used, no signal above M7 | same | run 7, third ECO, run7g |
-| static IR drop | 3% per rail, 2 mW per macro | 1.79% VDD, 1.18% VSS at the bump points | 1.59%, 1.16% | run 7, third ECO, run7g |
-| power | recorded, no limit | 56.8 mW at SS on the workload | 56.3 mW | run 7 with `eco_vt`, run7i_record |
-| SLVT share | at most 28% of cells | 0.83% of the final cells (771 of 93,176) | 0.38% | run 7 with `eco_vt`, own check |
-| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um, on the routing with zero markers | same | run 7, third ECO, own check |
-| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; cell area 15,789 um2 after the fourth ECO and `eco_vt` | 15,574 um2 | run 7 with `eco_vt`, run7i_record |
-| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same | run 7, third ECO, run7g |
+| Target | Specification | Release 1.0 (d63b9c0) | Before the ECO |
+|---|---|---|---|
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.4 ps at SS on extracted routed wires, both modes; output ports +34.4 ps | -160.8 ps (273 endpoints); output ports -105.5 ps |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, +13.9 ps at SS, both modes | +13.7 ps at SS; -19.6 ps at FF (84) |
+| global routing | no overflow before detailed routing | 0 overflow on M2 to M7 in the route stage and in the ECO (flow logs of the release build) | 0 |
+| detailed routing | no DRC marker | 0 router markers in the route stage (13 passes) and the ECO's routing; sign-off's routing check: 0 violations, 0 shorts, 0 of 93,867 nets open | 0 markers after 13 passes |
+| drc, lvs | no class beyond a stock block's; no short | drc passed (258 rules run), lvs passed (7 of 7 items) | passed |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | passed: port skew 23.3 ps at SS; clock slew 54.0 ps | 114.8 ps on 4; 51.8 ps |
+| slew, capacitance | 320 ps; Liberty capacitance | open: 21 pins over at SS (worst 482.7 ps), 14 at TT, 11 at FF; capacitance met | 471 pins (worst 821 ps); capacitance met |
+| latency N | <= 584 cycles, fixed | 580 cycles for every word (`bench_latency_cycles`) | same |
+| throughput | one row per 256 cycles | 256 cycles per row (`bench_cycles_per_row`) | same |
+| starting utilization | 54% | 53.98% (own utilization check) | same |
+| outline | about twice as wide as tall; frozen 274.752 x 139.860 um | die 38,427 um2 (goal met), core 270.4 x 135.5 um (1.995 : 1) | same |
+| routing layers | M1 to M7 signals, M8 and M9 power | no signal net above M7 | same |
+| static IR drop | 3% per rail, 2 mW per macro | 1.62% VDD (10.2 mV), 1.17% VSS (7.4 mV) at the bump points | 1.59%, 1.16% |
+| power | recorded, no limit | 56.75 mW at SS on the workload, row buffers 19.32 mW | 56.3 mW |
+| SLVT share | at most 28% of cells | 0.83% of the final cells (771 of 93,176; own check) | 0.38% |
+| bit-sliced registers | in their slice, within one row after routing | 11,792 registers in place, largest move 0.000 um (own check) | same |
+| planned size | 100,000 cells | 81,269 synthesized cells, `MATCH_UNITS` = 4; 93,176 placed cells, cell area 15,789 um2 | 15,574 um2 |
+| RTL tests | bench, 90% coverage, mutants | bench 16 of 16; lines 99.35%, branches 99.08%; mutants 29 of 30 and 20 of 20 (the survivor proven to change no output) | same |
 
-The database with `eco_vt` was signed off whole once, in the release run of 4ac4e95 (SIGNOFF FAIL: 24
-checks passed, electrical open, and routing, drc and lvs failed on wire ends that the stage's database
-lost; runs/release_run1.rst). With the fix of 046099b, which changes no cell and no timing, run 7's
-database passes routing, drc and lvs (build/signoff/run7j_layout) and slack, clocks and parasitics
-(build/signoff/run7i_timing); electrical is open with its row in `signoff/pending`. The whole sign-off of the third ECO (build/signoff/run7g) ended with SIGNOFF
-OPEN: 26 checks passed (routing, drc, lvs, gatesim, clocks and ir among them). The project's own checks of
-that `make signoff`: four-state reset, slices (11,792 registers, largest move 0.000 um), utilization
-53.98%, clock (core_clk 17,379 sinks, 3,441 tree cells 12 deep, insertion 286 to 512 ps at SS), SLVT share
-(0.60%) and scan shift (9 chains, 4,351 bits) passed. Its views step wrote the hand-off views of the ECO's
-database and every view check passed (abstract, SS and FF models against the block's timing, both SDC
-views read back; runs/run7_eco3.rst). The views of the database after `eco_vt` were written by `make
-views-only FLOW_VARIANT=run7`, every view check passed, and the integration notes' timing tables are drawn
-from them (runs/run7_eco4.rst). `runs/signoff.csv` holds the recorded figures; its slack, area and
-power figures are those of build/signoff/run7i_record, the others those of run7g.
+`runs/signoff.csv` holds the recorded figures; sign-off's record check of the release run found all 17
+equal to that run's. Earlier whole sign-off runs are listed in runs/runs.csv: the third ECO's
+(build/signoff/run7g, SIGNOFF OPEN with 26 checks passed) and the release run of 4ac4e95 (SIGNOFF FAIL
+on wire ends that `eco_vt`'s database lost, fixed in 046099b; runs/release_run1.rst).
 
 ## Build and test
 
@@ -124,7 +122,8 @@ stage. The integration notes (doc/integration.rst) describe the views and what t
 `make proof` runs the formal proof of tests/formal (about 8 minutes, not part of `make ci`).
 
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
-slices, utilization, clock, SLVT share, scan shift and the views), and fails if any step fails.
+slices, utilization, clock, SLVT share, scan shift and the views), and fails if any step fails. Its last
+line names sign-off's verdict, since `signoff run` ends with status 0 on SIGNOFF OPEN as well as on PASS.
 
 ## Repository
 
@@ -182,25 +181,23 @@ Still open, with its row in `signoff/pending`:
   nets whose drivers are already SL: two slew-step buffers driving 110 and 124 um, three BUFx2 output-stage
   drivers over about 90 um, and two nets routed round congestion (44.6 fF of wire over 67.6 um, 25.2 fF
   over 27.3 um). Each needs a wire change (a larger driver of another footprint, or the loads split along
-  the net), and so another ECO with routing (about 3 hours). The load split of long nets is written on a
-  branch (eco4, 53aa6c4) and was tried alone, not in an ECO.
+  the net), and so another ECO with routing (about 3 hours). A fifth ECO, which splits such loads
+  in its slew step and gives the nets on cells resized in place their old guides beside the new global
+  routes (branch eco6, c624991), was started in a clean clone after the release run; it is not part of
+  release 1.0 and is not yet on main.
 - The ECO runs in three sessions and a swap stage: the port registers' clocks, the repairs (about 25
   minutes together at 13 threads), the routing of the repaired block from no wires, in which every net that
   the repairs left routed gets back its own global routes, and `eco_vt` (3 minutes). Routing from no wires
   with the block's wires not loaded is what fits the machine: runs that kept the wires were stopped by the
   kernel at 46 to 49 GB (runs/run7_route.rst). The ECO's router peaked at 47.7 GB resident on run 7,
   with a 16 GB swap file added to the machine.
-- Release 1.0 is not declared. `make signoff` with the default settings ran to its end in a clean clone
-  of 4ac4e95 (route stage from 03:47, sign-off and own checks by 10:47; runs/release_run1.rst). Every
-  stage repeated run 7's figures, and sign-off passed slack, clocks, ir, power, gatesim, equiv and 18 other
-  checks, but failed routing, drc and lvs: `eco_vt` wrote its database after the extraction had put every
-  wire into one ordered path, and the GDS streamed from that database's DEF lost wire ends (51,489 markers
-  of the routing check, 21,667 V1 enclosures by M2 in the deck, 5 wire ends at SI pins in lvs). The stage
-  now writes only its list of swaps, which a session of its own makes on the database as the router wrote
-  it (`flow/eco_vt_apply.tcl`). On run 7 with the fix (046099b), sign-off's drc, lvs and routing pass
-  again (build/signoff/run7j_layout). The release run at a commit with that fix needs only `eco_vt`, the
-  finishing stage and sign-off (about an hour), since every earlier stage's key is unchanged; the
-  release build was taken through the first two of them at 046099b.
+- Release 1.0 (d63b9c0) is SIGNOFF OPEN with electrical its only open check. The first release run, of
+  4ac4e95, failed routing, drc and lvs: `eco_vt` then wrote its database after the extraction had put
+  every wire into one ordered path, and the GDS streamed from that database's DEF lost wire ends (51,489
+  markers of the routing check, 21,667 V1 enclosures by M2, 5 wire ends at SI pins in lvs;
+  runs/release_run1.rst). Since 046099b the stage writes only its list of swaps, which a session of its own
+  makes on the database as the router wrote it (`flow/eco_vt_apply.tcl`); the release run of d63b9c0
+  passed routing, drc and lvs (runs/release_run2.rst).
 - The tree of run 7 (`flow/clock_trunk.tcl`): insertion 286 to 512 ps at SS after the third ECO (run 4:
   370 to 541 ps), 3,441 tree cells, 12 levels, clock slew 51.7 ps at TT. Its level-2 nets carry about 50
   fF of wire each, 260 um for clknet_2_0_0_core_clk (mostly on M5 and M6), on one BUFx12 each; at FF the
