@@ -28,3 +28,4 @@ run7-vt-1,"65e200e eco_vt (threshold-voltage swaps on the routed block, no routi
 release-1,"4ac4e95, make signoff with the default settings in a clean clone (stages to global routing from the same build folder's clean-clone run of 0299085, equal keys)",GDS and whole sign-off (build/signoff/full of the release build),10.4,0,3.1,0,"0 router markers in the route stage (13 passes) and in the ECO's routing; sign-off's routing check 51,489 markers",15789,"SIGNOFF FAIL, 24 checks passed: slack, clocks (port skew 23.3 ps), ir (1.62%/1.17%), power 56.75 mW, gatesim, equiv among them; electrical open (21/14/11 slew pins); routing, drc (V1.M2.EN.2 21,667 and four more classes) and lvs (5 wire ends at SI pins) failed: eco_vt wrote its database after the extraction had re-encoded every wire, and the GDS from its DEF lost wire ends; every stage repeated run 7's figures; see release_run1.rst"
 run7-vt-2,"046099b eco_vt (swaps made by flow/eco_vt_apply.tcl on the routed block as the router wrote it) after run7-eco-9",GDS and sign-off's layout checks (build/signoff/run7j_layout),10.2,0,3.1,0,"sign-off's routing check passed (0 markers); drc and lvs passed",15789,"334 swaps (335 kept, one instance swapped twice); 5_6_eco_vt.odb 325.7 MB, the router's size (287 MB at 65e200e); flow report unchanged (setup +10.2 ps at SS, hold +3.1 ps at FF); see release_run1.rst"
 release-2,"d63b9c0 (release 1.0), make signoff with the default settings in the clean clone of release-1 (stages to finish stamped by clean-clone runs of 0299085, 4ac4e95 and 046099b with the same keys)",GDS and whole sign-off (build/signoff/full of the release build),10.4,0,3.1,0,"0 router markers in the route stage and the ECO's routing; sign-off's routing check 0 violations, 0 shorts, 0 opens",15789,"SIGNOFF OPEN, 27 checks passed (routing, drc, lvs, slack, clocks with port skew 23.3 ps, ir 1.62%/1.17%, power 56.75 mW, gatesim, equiv, mutants, record among them); electrical open (21/14/11 slew pins, worst 482.7 ps); own checks passed (xcheck, slices, utilization, clock, SLVT 0.83%, scan shift 9 chains); see release_run2.rst"
+run7-eco-10,"c624991 (branch eco6, not on main): fifth ECO, slew step splits the loads of long nets into groups with a buffer each, nets on cells resized in place keep their old guides beside the new global routes; make signoff in a second clean clone seeded with the release build's stages",GDS and whole sign-off (build/signoff/full of that clone),10.2,0,3.4,0,"0 router markers after 22 passes (58,237 after pass 0; one M4 spacing marker from pass 14 to 21)",15790,"SIGNOFF OPEN, 27 checks passed; electrical open: 17 slew pins at SS, TT and FF (worst 460.5 ps) on four nets with BUFx16f SL drivers, against 21/14/11 in release 1.0, so not merged; routed block -107.8 ps before eco_vt (fourth ECO -100.6 ps); eco_vt 223 swaps; ir 1.59%/1.17%, power 56.73 mW, SLVT 0.79%; see run7_eco5.rst"

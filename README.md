@@ -157,7 +157,7 @@ and moving the late registers onto their gate's output net (first ECO, 72.9 ps, 
 
 Still open, with its row in `signoff/pending`:
 
-- Electrical, after four ECOs on run 7's routed block, each routed to zero markers:
+- Electrical, after five ECOs on run 7's design, each routed to zero markers:
 
   | ECO | setup at SS | output setup | hold at FF | slew pins at SS | what its repair session missed |
   |---|---|---|---|---|---|
@@ -166,6 +166,7 @@ Still open, with its row in `signoff/pending`:
   | 3, e24c6a2 (run7g) | -80.4 ps | -61.6 ps | -3.4 ps | 61 | the read-back of the routed nets removed every other net's wire |
   | 4, d80ea89 (flow report) | -100.6 ps | -100.6 ps | -0.1 ps | 37 (flow's count) | a few tens of nets routed again much longer than read back or estimated |
   | 4 and `eco_vt`, 65e200e (run7i_timing) | +10.4 ps | met | +3.1 ps | 21 | (threshold-voltage swaps, no routing) |
+  | 5 and `eco_vt`, c624991 on branch eco6 (whole sign-off) | +10.2 ps | met | +3.4 ps | 17 (17 at TT and FF) | the load split leaves the trunk to the group buffers |
 
   The fourth ECO merges the placement estimate of the nets that are not read back into each read-back, and
   scales the estimate's wire capacitance by 1.3; its session met +10.0 ps of setup and +7.8 ps of hold at
@@ -181,10 +182,14 @@ Still open, with its row in `signoff/pending`:
   nets whose drivers are already SL: two slew-step buffers driving 110 and 124 um, three BUFx2 output-stage
   drivers over about 90 um, and two nets routed round congestion (44.6 fF of wire over 67.6 um, 25.2 fF
   over 27.3 um). Each needs a wire change (a larger driver of another footprint, or the loads split along
-  the net), and so another ECO with routing (about 3 hours). A fifth ECO, which splits such loads
-  in its slew step and gives the nets on cells resized in place their old guides beside the new global
-  routes (branch eco6, c624991), was started in a clean clone after the release run; it is not part of
-  release 1.0 and is not yet on main.
+  the net), and so another ECO with routing (about 3 hours). A fifth ECO (branch eco6, c624991, not on
+  main) split such loads in its slew step and gave the nets on cells resized in place their old guides
+  beside the new global routes. Its `make signoff` in a second clean clone ended SIGNOFF OPEN with 27 checks
+  passed and 17 slew pins at every corner (worst 460.5 ps), on four nets with BUFx16f SL drivers, against
+  the release's 21 at SS, 14 at TT and 11 at FF (runs/run7_eco5.rst): better at SS, worse at TT and FF, so
+  it was not merged. The split leaves the trunk from the driver to the group buffers, and the far loads
+  see the same slew at every corner, so the next attempt needs repeaters along the routed trunk or those
+  nets on the upper layers.
 - The ECO runs in three sessions and a swap stage: the port registers' clocks, the repairs (about 25
   minutes together at 13 threads), the routing of the repaired block from no wires, in which every net that
   the repairs left routed gets back its own global routes, and `eco_vt` (3 minutes). Routing from no wires
