@@ -30,7 +30,7 @@ while {[gets $stream line] >= 0} {
   incr count
 }
 close $stream
-puts "eco vt apply: $count swaps made on 5_5_eco_routed.odb"
+puts "eco vt apply: $count swaps made on 5_5_eco_routed.odb; nets routed again: 0 (a swap keeps the outline and pins)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_vt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_vt.sdc

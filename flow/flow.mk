@@ -67,16 +67,18 @@ $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/global_place-$(GLOBAL_PLACE_KEY)
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/scan/stitch.tcl)
-CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl)
-GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl)
+SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/rc/layer_rc.tcl flow/scan/stitch.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_clock.tcl)
+GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/eco_common.tcl)
 # detailed routing runs to the router's own pass limit (64), as the flow sets it; a shorter run for
 # the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
 ROUTE_SETTINGS ?=
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
-# the ECO routes the repaired block again from no wires, with the router's own pass limit; with
-# SKIP_ECO=1 in ECO_SETTINGS the router's database goes to the finishing stages as it is
-ECO_SETTINGS ?= ECO_ROUTE_END_ITERATION=64
+# With SKIP_ECO=1 (the default since the global-route stage repairs in order on calibrated
+# parasitics) the router's database goes as it is to the threshold-voltage swaps and the finishing
+# stages. ECO_SETTINGS=ECO_ROUTE_END_ITERATION=64 runs release 1.0's ECO instead: repair on the
+# extraction, then the whole block routed again from no wires with the router's own pass limit.
+ECO_SETTINGS ?= SKIP_ECO=1
 # (the repair sessions and the ECO's routing are stamped apart, so that a session that ends during
 # the routing resumes there)
 ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_local.tcl flow/spef_subset.py flow/port_clock.tcl)
@@ -110,6 +112,7 @@ $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/scan-$(SCAN_KEY)
 $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/*route-* $(STAMPS)/finish-*
 	$(LAYOUT) do-5_1_grt
+	$(LAYOUT) CORNERS='slow typical fast' run RUN_SCRIPT=flow/global_route_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
@@ -158,6 +161,37 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco_vt-$(ECO_VT_KEY)
 	rm -f $(STAMPS)/finish-*
 	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# per-layer wire parasitics of the estimate fitted to an extraction (flow/rc/calibrate.py): RC_REF
+# names a results folder with a global-route database 5_1_grt.odb, RC_SPEF the extraction of the
+# block that was routed from it, and RC_NAME the run in words for the generated files
+RC_REF ?= $(RESULTS)
+RC_SPEF ?= $(RC_REF)/5_4_eco_before.spef
+RC_NAME ?= $(RC_REF)
+RC_WORK = $(WORK_HOME)/rc/$(FLOW_VARIANT)
+.PHONY: rc_calibration
+rc_calibration:
+	test -f $(RC_REF)/5_1_grt.odb
+	test -f $(RC_SPEF)
+	mkdir -p $(RC_WORK)
+	RC_REF_DIR=$(abspath $(RC_REF)) RC_OUT=$(abspath $(RC_WORK)) $(LAYOUT) run RUN_SCRIPT=flow/rc/estimate_layers.tcl RUN_LOG_NAME_STEM=rc_layers
+	openroad -python -exit -no_splash flow/rc/net_spans.py $(RC_REF)/5_1_grt.odb $(RC_WORK)/spans.txt
+	python3 flow/rc/calibrate.py $(RC_WORK) $(RC_WORK)/spans.txt $(RC_SPEF) $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  "$(RC_NAME)" flow/rc/layer_rc.tcl runs/rc_calibration.rst
+
+# the same comparison for a block routed with the calibrated values, fitting nothing: its own
+# global-route database and the extraction of its routed block (the eco_vt stage's), by default
+RC_CHECK_SPEF ?= $(RESULTS)/5_6_eco_vt.spef
+RC_CHECK_OUT ?= $(RC_WORK)/check.rst
+.PHONY: rc_check
+rc_check:
+	test -f $(RESULTS)/5_1_grt.odb
+	test -f $(RC_CHECK_SPEF)
+	mkdir -p $(RC_WORK)
+	RC_REF_DIR=$(abspath $(RESULTS)) RC_OUT=$(abspath $(RC_WORK)) $(LAYOUT) run RUN_SCRIPT=flow/rc/estimate_layers.tcl RUN_LOG_NAME_STEM=rc_layers
+	openroad -python -exit -no_splash flow/rc/net_spans.py $(RESULTS)/5_1_grt.odb $(RC_WORK)/spans.txt
+	python3 flow/rc/calibrate.py --check flow/rc/layer_rc.tcl $(RC_WORK) $(RC_WORK)/spans.txt $(RC_CHECK_SPEF) \
+	  $(FLOW_HOME)/platforms/asap7/setRC.tcl "$(RC_NAME)" $(RC_CHECK_OUT)
 
 # supply entry points for sign-off, on the grid of the floorplan
 .PHONY: power_sources layout_picture

@@ -11,12 +11,11 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.20
 
-# Hold was repaired after the tree with estimated wires, 10 ps past zero. On run 3's global routes
-# that left hold WNS -55.7 ps at the fast corner (TNS -7,216 ps), nearly all on the row buffers'
-# address inputs, and the routed block missed by -61.2 ps, so this stage repairs hold too, 5 ps
-# past zero. (Before the chains were ordered by clock leaf, 4,743 endpoints missed here at about a
-# second each, and the stage repaired setup only.)
-set ::env(HOLD_SLACK_MARGIN) 5
+# The flow's repairs after the first global routing are skipped: flow/global_route_repair.tcl
+# (POST_GLOBAL_ROUTE_TCL) makes them in its own order and with its own margins, and repairs slew
+# last, which the flow's order did not (run 7's routed block, runs/run7_route.rst). Before that, this
+# stage repaired hold 5 ps past zero here (runs 3 to 7 and release 1.0).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # The slice registers are placed FIRM, so a larger flop cannot be legalized in place: in run 4's
 # first try, repair here sized one up to SDFHx2 over a tap cell and the stage's placement check

@@ -72,6 +72,21 @@ source flow/test_inputs.tcl
 estimate_parasitics -placement
 source flow/scan/reorder.tcl
 
+# Port registers' clocks at the mean arrival (flow/port_clock.tcl), on placement estimates, before
+# any timing repair. Until release 1.0 this step ran in the ECO on the routed block, where its new
+# clock nets meant routing the block again. In the global-route stage, after global routing, the
+# resizer's next repair stopped with EST-0104 ("inconsistent parasitics state") on the nets that the
+# step had made through the database (run 8's first tries); here the placement estimate is made again
+# after the step, as for the row buffers' clock buffers above.
+source flow/port_clock.tcl
+estimate_parasitics -placement
+port_clock::report "after the tree"
+set port_clock_nets [port_clock::balance]
+detailed_placement
+estimate_parasitics -placement
+port_clock::report "balanced"
+puts "post cts: port registers' clocks changed on [llength $port_clock_nets] nets"
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,91 @@
+# Global-route stage, after the first global routing (POST_GLOBAL_ROUTE_TCL):
+# slew, capacitance, setup and hold repaired on global-route parasitics, with margins, and slew and
+# capacitance repaired last, after every change.
+#
+# Run 7's route stage left 471 slew pins (worst 821 ps) and -160.8 ps of setup at SS, where its
+# global-route stage had met both (runs/run7_route.rst). Two causes: the flow's stage repaired slew
+# before its last incremental routing and its timing repair, and nothing repaired slew after them;
+# and its estimate carried 9% less wire capacitance than the extraction over all nets and 16% less
+# over nets longer than 40 um. The estimate's per-layer values are now fitted to an extraction of
+# this design (flow/rc/layer_rc.tcl, read by flow/parasitics.tcl), the flow's own repairs here are
+# skipped (flow/global_route.tcl sets SKIP_INCREMENTAL_REPAIR) and this script makes them in order.
+#
+# Margins. After the fit, the extraction of the reference block over the estimate has a median of
+# 1.03 to 1.05 and a 95th percentile of 1.17 to 1.27 in capacitance on nets over 20 um, and 1.01 to
+# 1.02 and 1.17 to 1.23 in resistance (runs/rc_calibration.rst); slew grows with both, so slew and
+# capacitance are repaired 25% inside their limits. Long nets are buffered at ::rc_max_wire_length.
+# Setup is repaired 25 ps past zero at SS, about 2.5% of the period, for the estimate's remaining
+# error on a path's few long nets; hold 10 ps past zero at FF, where the routed block of run 7 missed
+# by 19.6 ps against 5 ps repaired here, and without taking setup slack under the setup margin, so
+# that the hold buffers on the row buffers' address and data inputs leave their setup room.
+#
+# The port registers' clock step (flow/port_clock.tcl) ran in the ECO on the routed block until
+# release 1.0, where moving its clock nets meant routing the block again. It now runs after the tree
+# (flow/post_cts.tcl), and the routed block's clocks class is measured as it comes out of the router.
+# Run here first, after global routing, it set the port registers within 20.9 ps of the mean, but the
+# resizer's next repair stopped with EST-0104 on the nets that it had made through the database
+# (run 8's second try, 5_1_grt.log).
+
+source flow/eco_common.tcl
+source flow/port_clock.tcl
+
+# (the flow sources this script inside a procedure, so its settings are global by name)
+set ::grt_slew_margin 25
+set ::grt_cap_margin 25
+set ::grt_setup_margin 25
+set ::grt_hold_margin 10
+set ::grt_congestion $::env(REPORTS_DIR)/congestion_post_porpoise
+
+proc grt_report {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "global route %s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  report_tns
+  puts [format "global route %s: %d slew and %d capacitance misses at the limits" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# cells that moved or were added are legalised, and the nets that this changed are routed again
+proc grt_legalise {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file ${::grt_congestion}_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+proc grt_repair_design {label} {
+  log_cmd repair_design -slew_margin $::grt_slew_margin -cap_margin $::grt_cap_margin \
+    -max_wire_length $::rc_max_wire_length
+  grt_legalise $label
+  grt_report $label
+}
+
+# constraints as the repair sessions read them (the port registers' arrivals come from the
+# constraints' own procedures)
+eco_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+grt_report "first routing"
+
+# the port registers' clocks were set after the tree (flow/post_cts.tcl); measured here on
+# global-route parasitics
+port_clock::report "global route"
+
+grt_repair_design design
+
+log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
+grt_legalise setup
+grt_report setup
+
+log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
+grt_legalise hold
+grt_report hold
+
+# slew and capacitance last, after every change, twice: the second pass takes what the first
+# one's legalisation and routing moved
+grt_repair_design final_1
+grt_repair_design final_2
+port_clock::report final
