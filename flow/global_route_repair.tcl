@@ -63,6 +63,15 @@ proc grt_repair_design {label} {
   grt_report $label
 }
 
+# slew misses inside the margin: every pin's limit is the library's 320 ps, the specification's
+# limit, so the count is taken with the design's limit lowered by the margin and then set back
+proc grt_slew_margin_misses {} {
+  set_max_transition [expr {320.0 * (100 - $::grt_slew_margin) / 100}] [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition 320 [current_design]
+  return $count
+}
+
 # constraints as the repair sessions read them (the port registers' arrivals come from the
 # constraints' own procedures)
 eco_constraints
@@ -74,18 +83,49 @@ grt_report "first routing"
 # global-route parasitics
 port_clock::report "global route"
 
+# The clock tree's cells stay where the tree put them. In run 8's first full try, the legalisation
+# after the first slew repair (3,391 buffers, cells moved up to 12.6 um) took hold at SS from -38.8
+# to -79.9 ps and at FF from -47.0 to -85.6 ps with no change to the tree's netlist: the moves
+# reached the clock buffers, and their wires were routed again.
+set firm 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] eq "PLACED"} {
+      [$iterm getInst] setPlacementStatus FIRM
+      incr firm
+    }
+  }
+}
+puts "global route: $firm clock tree cells held in place"
+
 grt_repair_design design
 
-log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
-grt_legalise setup
-grt_report setup
+# Setup twice: in run 8's first full try one round reached +25.1 ps in the resizer's view and
+# -42.3 ps after the legalisation and incremental routing of what it changed; the hold repair then
+# found the setup room gone on the same paths and placed 14 buffers for 2,416 endpoints.
+foreach round {1 2} {
+  log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
+  grt_legalise setup_$round
+  grt_report "setup $round"
+}
 
 log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
 grt_legalise hold
 grt_report hold
 
-# slew and capacitance last, after every change, twice: the second pass takes what the first
-# one's legalisation and routing moved
-grt_repair_design final_1
-grt_repair_design final_2
+# slew and capacitance last, after every change, until no slew miss is left inside the margin (at
+# most four rounds): each round's legalisation and incremental routing move what the last one left
+set round 0
+while {1} {
+  incr round
+  grt_repair_design final_$round
+  set left [grt_slew_margin_misses]
+  puts "global route final $round: $left slew pins inside the ${::grt_slew_margin}% margin"
+  if {$left == 0 || $round == 4} {
+    break
+  }
+}
 port_clock::report final

@@ -17,8 +17,10 @@ For each layer L from M2 to M7 the fit finds the capacitance c_L and resistance 
 sum_L c_L * length_L and sum_L r_L * length_L + vias closest (least squares weighted by one over the
 square root of the extracted value) to the extracted
 wire capacitance and summed wire resistance of each net whose pins span 20 um or more (non-negative least squares,
-Lawson and Hanson). M1 keeps the platform's values. It writes OUT_TCL (set_layer_rc
-for every layer and via) and OUT_RST (the ratio of extraction to estimate by net length, before and
+Lawson and Hanson). M1 keeps the platform's values. The placement estimate's one resistance and
+capacitance per um of Steiner tree (set_wire_rc) are fitted in the same way, for signal and clock
+nets apart (LAYERS_DIR/placement_slow.spef gives each net's Steiner length). It writes OUT_TCL
+(set_layer_rc for every layer and via, set_wire_rc) and OUT_RST (the ratio of extraction to estimate by net length, before and
 after the fit, and the maximum wire length that the global-route stage's slew repair uses).
 """
 
@@ -34,9 +36,9 @@ FIT_SPAN = 20.0
 BINS = [(0, 5, "under 5 um"), (5, 10, "5 to 10 um"), (10, 20, "10 to 20 um"),
         (20, 40, "20 to 40 um"), (40, 80, "40 to 80 um"), (80, math.inf, "80 um and more")]
 # far-end slew budget of one buffered wire at SS (ps): the specification's 320 ps less the stage's
-# 20% slew margin leaves 256 ps; a driver's own output slew of up to 150 ps adds to the wire's
-# in quadrature, which leaves sqrt(256^2 - 150^2) = 207 ps, taken as 200 ps
-WIRE_SLEW_PS = 200.0
+# 25% slew margin leaves 240 ps; a driver's own output slew of up to 150 ps adds to the wire's
+# in quadrature, which leaves sqrt(240^2 - 150^2) = 187 ps, taken as 180 ps
+WIRE_SLEW_PS = 180.0
 # 10% to 90% rise at the open end of a distributed RC line driven by a step: 0.9 R C
 RISE_FACTOR = 0.9
 
@@ -101,6 +103,17 @@ def read_set_rc(path):
     return layers, vias
 
 
+def read_set_wire_rc(path):
+    wire = {}
+    pattern = re.compile(r"set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+    with open(path) as tcl:
+        for line in tcl:
+            m = pattern.match(line.strip())
+            if m:
+                wire[m.group(1)] = (float(m.group(2)), float(m.group(3)), 0)
+    return wire
+
+
 def nnls(a, b, iterations=200):
     """Lawson and Hanson's active-set method for min |a x - b| with x >= 0."""
     n = a.shape[1]
@@ -161,18 +174,24 @@ def main():
     vias = parse_spef(f"{layers_dir}/vias_slow.spef", True)
     routed = parse_spef(routed_path, True)
     spans = {}
+    kinds = {}
     with open(spans_path) as f:
         for line in f:
-            name, span, _pins = line.split()
+            name, span, _pins, kind = line.split()
             spans[name.replace("\\", "")] = float(span)
+            kinds[name.replace("\\", "")] = kind
+    steiner = parse_spef(f"{layers_dir}/placement_slow.spef", False)
 
-    names = sorted(n for n in spans if n in routed and n in vias and all(n in lengths[l] for l in LAYERS))
+    names = sorted(n for n in spans if n in routed and n in vias and n in steiner
+                   and all(n in lengths[l] for l in LAYERS))
     length = np.array([[lengths[l][n][0] for l in LAYERS] for n in names])
     length[length < 1e-6] = 0.0
     span = np.array([spans[n] for n in names])
     cap = np.array([routed[n][0] for n in names])
     res = np.array([routed[n][1] for n in names])
     via_res = np.array([vias[n][1] for n in names])
+    steiner_len = np.array([steiner[n][0] for n in names])
+    is_clock = np.array([kinds[n] == "CLOCK" for n in names])
     routed_len = length.sum(axis=1)
     usable = (routed_len > 0) & (cap > 0) & (res > 0)
 
@@ -193,10 +212,21 @@ def main():
         share = length[fit][:, LAYERS.index(layer)].sum()
         c_new[layer] = c if share > 0 and c > 0 else platform[layer][1]
         r_new[layer] = r * 1e-3 if share > 0 and r > 0 else platform[layer][0]
+    # the placement estimate (set_wire_rc): one resistance and capacitance per um of Steiner tree for
+    # signal nets and one for clock nets, fitted in the same way on the nets of 20 um or more
+    wire = {}
+    for kind, sel in (("signal", ~is_clock), ("clock", is_clock)):
+        rows = usable & sel & (span >= FIT_SPAN) & (steiner_len > 0)
+        weight = 1 / np.sqrt(cap[rows])
+        c = nnls((steiner_len[rows] * weight)[:, None], cap[rows] * weight)[0]
+        weight = 1 / np.sqrt(res[rows])
+        r = nnls((steiner_len[rows] * weight)[:, None], res[rows] * weight)[0]
+        wire[kind] = (r * 1e-3, c, int(rows.sum()))
     if check:
         values, _ = read_set_rc(values_path)
         r_new = {layer: values[layer][0] for layer in LAYERS}
         c_new = {layer: values[layer][1] for layer in LAYERS}
+        wire = read_set_wire_rc(values_path)
 
     c0 = np.array([platform[l][1] for l in LAYERS])
     r0 = np.array([platform[l][0] for l in LAYERS]) * 1e3
@@ -211,6 +241,15 @@ def main():
     cap_rows1 = ratio_rows(span[u], cap[u], est_cap1[u])
     res_rows0 = ratio_rows(span[u], res[u], est_res0[u])
     res_rows1 = ratio_rows(span[u], res[u], est_res1[u])
+    platform_wire = {"signal": (3.23151e-2, 1.73323e-1), "clock": (5.13971e-2, 1.44549e-1)}
+    placement_rows = {}
+    for kind, sel in (("signal", ~is_clock), ("clock", is_clock)):
+        v = u & sel & (steiner_len > 0)
+        placement_rows[kind] = (
+            ratio_rows(span[v], cap[v], steiner_len[v] * platform_wire[kind][1]),
+            ratio_rows(span[v], cap[v], steiner_len[v] * wire[kind][1]),
+            ratio_rows(span[v], res[v], steiner_len[v] * platform_wire[kind][0] * 1e3),
+            ratio_rows(span[v], res[v], steiner_len[v] * wire[kind][0] * 1e3))
 
     long_nets = usable & (span >= 80)
     share = length[long_nets].sum(axis=0) / length[long_nets].sum()
@@ -232,6 +271,9 @@ def main():
                 tcl.write(f"set_layer_rc -layer {layer} -resistance {r_new[layer]:.5E} -capacitance {c_new[layer]:.5E}\n")
             for via, value in platform_vias.items():
                 tcl.write(f"set_layer_rc -via {via} -resistance {value:.5E}\n")
+            tcl.write("# placement estimate (Steiner trees), fitted on the same nets, signal and clock apart\n")
+            for kind in ("signal", "clock"):
+                tcl.write(f"set_wire_rc -{kind} -resistance {wire[kind][0]:.5E} -capacitance {wire[kind][1]:.5E}\n")
             tcl.write(f"# longest wire between buffers for the slew repair at global route (um): on {worst}, the\n")
             tcl.write(f"# slowest layer with a tenth or more of the wire of nets over 80 um, {RISE_FACTOR} r c L^2 = {WIRE_SLEW_PS:.0f} ps\n")
             tcl.write(f"set ::rc_max_wire_length {max_wire}\n")
@@ -267,10 +309,22 @@ def main():
                              f"{b[4]:.2f}"))
             rst.write(table(("net length", "nets", "platform", "median", "p95", new, "median", "p95"), rows))
             rst.write("\n\n")
+        for kind in ("signal", "clock"):
+            rows0c, rows1c, rows0r, rows1r = placement_rows[kind]
+            rst.write(f"Placement estimate of {kind} nets (Steiner trees): the platform's {platform_wire[kind][0] * 1e3:.2f} ohm/um and "
+                      f"{platform_wire[kind][1]:.4f} fF/um against the {new} {wire[kind][0] * 1e3:.2f} ohm/um and {wire[kind][1]:.4f} fF/um.\n")
+            rst.write("Extracted over estimated, capacitance then resistance:\n\n")
+            for rows0, rows1 in ((rows0c, rows1c), (rows0r, rows1r)):
+                rows = []
+                for a, b in zip(rows0, rows1):
+                    rows.append((a[0], a[1], f"{a[2]:.2f}", f"{a[3]:.2f}", f"{a[4]:.2f}", f"{b[2]:.2f}", f"{b[3]:.2f}",
+                                 f"{b[4]:.2f}"))
+                rst.write(table(("net length", "nets", "platform", "median", "p95", new, "median", "p95"), rows))
+                rst.write("\n\n")
         rst.write(f"Maximum wire length between buffers for the global-route stage: {max_wire} um, on {worst}\n")
         rst.write(f"({r_new[worst] * 1e3:.2f} ohm/um, {c_new[worst]:.4f} fF/um), where {RISE_FACTOR} r c L^2 = "
                   f"{WIRE_SLEW_PS:.0f} ps: the far-end rise of the\nwire alone, within the specification's 320 ps "
-                  "at SS less the stage's 20% margin and a driver slew of up to 150 ps.\n")
+                  "at SS less the stage's 25% margin and a driver slew of up to 150 ps.\n")
     print(open(out_rst).read())
 
 

@@ -6,8 +6,10 @@
 # estimate of every net with a capacitance of 1 fF/um on L and none elsewhere, so that a net's
 # total capacitance in that file is its estimated wire length on L in um; and RC_OUT/vias_slow.spef,
 # the estimate with the platform's via resistances and no wire resistance, whose resistances summed
-# over a net give the vias' share of its estimated resistance. RC_PASSES, if set, names the passes
-# to run (default: the layers, then vias).
+# over a net give the vias' share of its estimated resistance; and RC_OUT/placement_slow.spef, the
+# placement estimate (Steiner trees) at 1 fF/um, whose total capacitance of a net is its estimated
+# length from placement. RC_PASSES, if set, names the passes to run (default: the layers, vias,
+# placement).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::env(RESULTS_DIR) $::env(RC_REF_DIR)
@@ -17,7 +19,7 @@ set_propagated_clock [all_clocks]
 set out $::env(RC_OUT)
 file mkdir $out
 set layers {M1 M2 M3 M4 M5 M6 M7}
-set passes [expr {[info exists ::env(RC_PASSES)] ? $::env(RC_PASSES) : [concat $layers vias]}]
+set passes [expr {[info exists ::env(RC_PASSES)] ? $::env(RC_PASSES) : [concat $layers vias placement]}]
 foreach layer $layers {
   if {[lsearch $passes $layer] < 0} { continue }
   foreach other $layers {
@@ -40,4 +42,11 @@ if {[lsearch $passes vias] >= 0} {
   set_wire_rc -signal -layer M5
   estimate_parasitics -global_routing -spef_file $out/vias.spef
   puts "rc layers: vias written"
+}
+
+if {[lsearch $passes placement] >= 0} {
+  set_wire_rc -signal -resistance 1e-6 -capacitance 1.0
+  set_wire_rc -clock -resistance 1e-6 -capacitance 1.0
+  estimate_parasitics -placement -spef_file $out/placement.spef
+  puts "rc layers: placement written"
 }

@@ -18,6 +18,9 @@ set_layer_rc -via V5 -resistance 1.18000E-02
 set_layer_rc -via V6 -resistance 8.20000E-03
 set_layer_rc -via V7 -resistance 8.20000E-03
 set_layer_rc -via V8 -resistance 6.30000E-03
+# placement estimate (Steiner trees), fitted on the same nets, signal and clock apart
+set_wire_rc -signal -resistance 3.13799E-02 -capacitance 2.12386E-01
+set_wire_rc -clock -resistance 3.22220E-02 -capacitance 1.73482E-01
 # longest wire between buffers for the slew repair at global route (um): on M3, the
-# slowest layer with a tenth or more of the wire of nets over 80 um, 0.9 r c L^2 = 200 ps
-set ::rc_max_wire_length 180
+# slowest layer with a tenth or more of the wire of nets over 80 um, 0.9 r c L^2 = 180 ps
+set ::rc_max_wire_length 170

@@ -1,5 +1,5 @@
 # Half the perimeter of each signal net's pins (um), from a database: one line per net, name and
-# span, for the length bins of flow/rc/calibrate.py. Usage: openroad -python net_spans.py DB OUT
+# span, number of pins and signal type, for the length bins of flow/rc/calibrate.py. Usage: openroad -python net_spans.py DB OUT
 import sys
 import odb
 
@@ -26,4 +26,4 @@ with open(sys.argv[2], "w") as out:
         if len(xs) < 2:
             continue
         span = (max(xs) - min(xs) + max(ys) - min(ys)) / scale
-        out.write(f"{net.getName()} {span:.3f} {len(xs)}\n")
+        out.write(f"{net.getName()} {span:.3f} {len(xs)} {net.getSigType()}\n")
