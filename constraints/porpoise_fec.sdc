@@ -71,10 +71,18 @@ set_output_delay {*}$fabric_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # resets
-set_input_delay {*}$core_outside -max $core_budget [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max $fabric_budget [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# func: each reset pin is sampled by the first register of its reset synchronizer, in its own clock
+# (u_core_reset_sync on core_clk, u_fabric_reset_sync on fabric_clk), and the test_mode bypass
+# around the synchronizer is held off, so those two registers' D inputs are the only endpoints of
+# the pins; the pins take their domain's port budget there, setup and hold.
+# shift: constraints/shift.sdc holds both pins released (case analysis 1), so no path starts at them
+# and these budgets are not set.
+if {$sdc_mode eq "func"} {
+  set_input_delay {*}$core_outside -max $core_budget [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$fabric_outside -max $fabric_budget [get_ports fabric_rst_n]
+  set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+}
 
 # scan, chains 0 to 7 in core_clk and chain 8 in fabric_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

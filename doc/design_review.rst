@@ -92,3 +92,60 @@ the testbench run or flow run that covers it. No fix eases a requirement.
      - medium
      - Hits of a word are applied in the order of their last byte, and one word may complete several levels.
      - Run ``trigger`` (two fields in one word completing two levels).
+
+Review of the layout flow at c391fd9
+------------------------------------
+
+Release 1.0 (d63b9c0) was SIGNOFF OPEN on the electrical class after five ECOs. A review of main at
+c391fd9 read the records, scripts, constraints and layout picture, and ran ``make signoff`` in a clean
+clone with an empty build as far as the route stage. Its four findings, and the run or change that
+answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Change
+     - Run
+   * - F1
+     - The slew misses are made before the ECO: run 7's route stage left 471 slew pins (worst 821 ps) and
+       -160.8 ps of setup at SS. The global-route stage repaired slew before its last incremental routing
+       and its timing repair, with nothing after them, and its estimate carried 9% less wire capacitance
+       than the extraction (16% on nets over 40 um). Every ECO worked downstream of that.
+     - high
+     - The estimate's per-layer values and the placement estimate are fitted to release 1.0's extraction
+       (flow/rc, ``make rc_calibration``). The global-route stage repairs in rounds of slew and
+       capacitance (25% margin, wires over 170 um buffered), setup (25 ps) and hold (10 ps), each
+       legalised and routed incrementally, with the clock tree's cells held in place, and a report at SS,
+       TT and FF fails the stage on a slew pin inside the margin. The port registers' clock step runs
+       after the tree instead of in the ECO.
+     - runs/rc_calibration.rst; run 8 (runs/run8_global_route.rst).
+   * - F2
+     - The release cannot be rebuilt on a fresh machine: from an empty build ``make signoff`` runs about
+       8 h, and the ECO's router peaked at 47.3 to 47.8 GB with a 16 GB swap file that the machine does
+       not have.
+     - high
+     - The ECO that routed the whole block again is no longer the default (``ECO_SETTINGS`` defaults to
+       ``SKIP_ECO=1``): the router's database goes to the threshold-voltage swaps, which route nothing.
+     - Open: the rebuild from an empty build in a clean clone, with no swap, is not yet run.
+   * - F3
+     - The detailed router ran over the whole block twice (route stage and ECO), so each attempt at a
+       late miss cost about six hours.
+     - medium
+     - As F2: one detailed routing; the ECO is ``eco_vt`` (swaps only, 0 nets routed again, said in its log).
+     - Run 8's route stage (runs/run8_global_route.rst).
+   * - F4
+     - ``set_case_analysis 1`` on core_rst_n and fabric_rst_n was taken to hold in both modes, and the reset
+       ports' input delays to bind nothing.
+     - low
+     - Checked with the timer on release 1.0's final database at SS: the case analysis is in the shift
+       mode's file only (constraints/shift.sdc); in func each reset pin has one timing endpoint, the D
+       input of the first register of its reset synchronizer, so the input delays bind there (setup
+       +476.1 ps and +2,268.1 ps, hold -29.9 ps and +23.5 ps in that session, which estimates wires from
+       placement; release 1.0's sign-off on the extraction met hold everywhere); in shift no path starts
+       at either pin. The SDC now says so and sets the reset budgets in func only.
+     - ``constraints/checks/reset_paths.tcl`` on release 1.0's 6_final.odb in func and shift, with the
+       SDC before and after the change (the same paths and figures).

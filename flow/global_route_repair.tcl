@@ -1,6 +1,6 @@
-# Global-route stage, after the first global routing (POST_GLOBAL_ROUTE_TCL):
-# slew, capacitance, setup and hold repaired on global-route parasitics, with margins, and slew and
-# capacitance repaired last, after every change.
+# Global-route stage, after the first global routing (POST_GLOBAL_ROUTE_TCL): rounds of slew and
+# capacitance, setup, then hold repaired on global-route parasitics, with margins, each followed by
+# the legalisation and incremental routing of what it changed, until a round ends with all three met.
 #
 # Run 7's route stage left 471 slew pins (worst 821 ps) and -160.8 ps of setup at SS, where its
 # global-route stage had met both (runs/run7_route.rst). Two causes: the flow's stage repaired slew
@@ -101,31 +101,86 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: $firm clock tree cells held in place"
 
-grt_repair_design design
-
-# Setup twice: in run 8's first full try one round reached +25.1 ps in the resizer's view and
-# -42.3 ps after the legalisation and incremental routing of what it changed; the hold repair then
-# found the setup room gone on the same paths and placed 14 buffers for 2,416 endpoints.
-foreach round {1 2} {
-  log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
-  grt_legalise setup_$round
-  grt_report "setup $round"
+# Output ports: repair_design leaves the nets from the output buffers to the ports as they are, and
+# in run 8's fifth try five of them ended the stage inside the slew margin (dec_word[6] at 326.9 ps:
+# a BUFx2 placed 125 um from its port). The buffer of each such port goes to BUFx6f of its flavour.
+proc grt_output_drivers {label} {
+  set file $::env(REPORTS_DIR)/5_1_grt_output_slew_$label.rpt
+  set_max_transition [expr {320.0 * (100 - $::grt_slew_margin) / 100}] [current_design]
+  report_check_types -max_slew -violators -no_line_splits > $file
+  set_max_transition 320 [current_design]
+  set chan [open $file]
+  set count 0
+  while {[gets $chan line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    if {[string first / $name] >= 0} {
+      continue
+    }
+    # a name without a hierarchy divider is a port: a bus bit as the timer names it, dec_data[3]
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "global route $label: $name in $file is neither a pin nor a port"
+    }
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set iname [[$iterm getInst] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUFx(2|3|4)[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> size flavour]} {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} $iname]] BUFx6f_ASAP7_75t_$flavour
+        puts "global route $label: $iname for port $name from $master to BUFx6f_ASAP7_75t_$flavour"
+        incr count
+      }
+    }
+  }
+  close $chan
+  return $count
 }
 
-log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
-grt_legalise hold
-grt_report hold
-
-# slew and capacitance last, after every change, until no slew miss is left inside the margin (at
-# most four rounds): each round's legalisation and incremental routing move what the last one left
+# Rounds of slew and capacitance, setup, then hold, each followed by the legalisation and
+# incremental routing of what it changed, until the round ends with no slew pin inside the margin,
+# setup met at SS and hold met at every corner, at most five rounds. In run 8's fifth try the repairs
+# ran once each and the slew repair then ran alone for four rounds: it left 14 pins inside the margin
+# (5 of them output ports), and its legalisations moved registers whose clock wires were routed again,
+# which took hold at FF from -9.9 ps back to -31.8 ps on scan shift paths between gated branches.
 set round 0
 while {1} {
   incr round
-  grt_repair_design final_$round
+  grt_repair_design design_$round
+  if {[grt_output_drivers design_$round] > 0} {
+    grt_legalise outputs_$round
+  }
+  log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
+  grt_legalise setup_$round
+  grt_report "setup $round"
+  log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
+  grt_legalise hold_$round
+  grt_report "hold $round"
   set left [grt_slew_margin_misses]
-  puts "global route final $round: $left slew pins inside the ${::grt_slew_margin}% margin"
-  if {$left == 0 || $round == 4} {
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  puts [format "global route round %d: %d slew pins inside the %d%% margin, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
+    $round $left $::grt_slew_margin [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  if {($left == 0 && $setup >= 0 && $hold >= 0) || $round == 5} {
     break
   }
+}
+# The hold repair sizes cells down as well as buffering, and in run 8's sixth try its last round
+# left a slew pin over 320 ps behind the round's slew repair (369.7 ps at lambda_term[63] of lane 3).
+# When the rounds end by their limit with slew pins inside the margin, slew and capacitance are
+# repaired once more, last.
+if {$left > 0} {
+  grt_repair_design design_last
+  if {[grt_output_drivers design_last] > 0} {
+    grt_legalise outputs_last
+  }
+  puts "global route last: [grt_slew_margin_misses] slew pins inside the ${::grt_slew_margin}% margin"
 }
 port_clock::report final

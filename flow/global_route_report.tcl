@@ -2,8 +2,9 @@
 # setup and hold worst slack and total negative slack, slew misses at the limit and inside the
 # stage's 25% slew margin, capacitance misses at the limit. A session of its own, with the three
 # corners loaded (the flow's stages load SS and FF only); it reads 5_1_grt.odb as the stage wrote it
-# and the constraints as the repair sessions read them. It ends with an error when a slew miss is
-# left inside the margin or a capacitance miss at the limit, so that no such block leaves the stage.
+# and the constraints as the repair sessions read them. It ends with an error when a slew pin is over
+# the limit, a slew pin of a signal net inside the margin or a capacitance pin over its limit, so that
+# no such block leaves the stage; pins of clock nets inside the margin are listed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -42,7 +43,38 @@ set cap [count_pins ${report}_cap.rpt]
 set_max_transition 240 [current_design]
 report_check_types -max_slew -violators -no_line_splits > ${report}_slew_margin.rpt
 set slew_margin [count_pins ${report}_slew_margin.rpt]
-puts "global route report: $slew slew pins over 320 ps, $slew_margin over 240 ps (the 25% margin), $cap capacitance pins over their limit, all corners"
-if {$slew_margin > 0 || $cap > 0} {
+# Pins on clock nets are the tree's: the stage's repairs do not touch clock nets, so those inside the
+# margin are listed apart, and fail the stage only over the limit.
+set clock_margin 0
+set chan [open ${report}_slew_margin.rpt]
+while {[gets $chan line] >= 0} {
+  if {![string match "*(VIOLATED)" [string trim $line]]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+    error "global route report: line not read in ${report}_slew_margin.rpt: $line"
+  }
+  set slash [string last / $name]
+  if {$slash < 0} {
+    continue
+  }
+  # the database keeps the brackets of instance names escaped, as the netlist has them
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  }
+  if {$inst eq "NULL"} {
+    error "global route report: no instance for $name in ${report}_slew_margin.rpt"
+  }
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    incr clock_margin
+    puts "global route report: clock net pin $name inside the margin"
+  }
+}
+close $chan
+set signal_margin [expr {$slew_margin - $clock_margin}]
+puts "global route report: $slew slew pins over 320 ps; over 240 ps (the 25% margin) $signal_margin on signal nets and $clock_margin on clock nets; $cap capacitance pins over their limit; all corners"
+if {$slew > 0 || $signal_margin > 0 || $cap > 0} {
   error "global route report: slew or capacitance misses leave the stage (${report}_slew_margin.rpt, ${report}_cap.rpt)"
 }

@@ -91,27 +91,30 @@ environment and enter the stage keys:
 
 - `ROUTE_SETTINGS` may set a pass limit for the router, e.g. `DETAILED_ROUTE_END_ITERATION=3` for a short
   run for the record. By default the router runs to its own limit (64 passes) or to zero markers.
-- `ECO_SETTINGS` gives the ECO's router pass limit (default `ECO_ROUTE_END_ITERATION=64`), or `SKIP_ECO=1`,
-  which passes the router's database on as it is. The ECO runs in three sessions on the router's
-  database: the port registers' clocks are set to the mean arrival on its extraction
-  (`flow/eco_ports.tcl` with `flow/port_clock.tcl`); slew, setup and hold are repaired with the routed
-  nets on their extracted wires and every other net on a placement estimate with its wire capacitance
-  scaled by 1.3 (`flow/eco.tcl`), reading the extraction back after each repair round on every net that
-  keeps its routed pins and wire, merged with the estimate of the others (`flow/spef_subset.py`), and
-  repairing the hold and slew misses that the resizer leaves on that view at their endpoints and
-  drivers (`flow/eco_local.tcl`); and the repaired block is routed again from no wires
-  (`flow/eco_route.tcl`), where every net that the repairs left routed keeps its own global routes.
-  `make eco_repair` runs the first two sessions alone; they are stamped apart from the routing, so that
-  a run that stops during the ECO's routing resumes there. The stage `eco_vt` (`flow/eco_vt.tcl`) then
-  mends the setup, hold and slew misses that the routed block still has, on its own extraction, by
-  swapping cells between the kit's R, L and SL flavours, which share one layout, so that nothing is
-  routed again; a session of its own (`flow/eco_vt_apply.tcl`) makes the chosen swaps on the routed
-  block as the router wrote it.
+- `ECO_SETTINGS` defaults to `SKIP_ECO=1`: the router's database goes on as it is to `eco_vt`, and the
+  detailed router runs once. `ECO_SETTINGS=ECO_ROUTE_END_ITERATION=64` runs release 1.0's ECO instead, in
+  three sessions on the router's database: the port registers' clocks are set to the mean arrival on its
+  extraction (`flow/eco_ports.tcl` with `flow/port_clock.tcl`); slew, setup and hold are repaired with
+  the routed nets on their extracted wires and every other net on a placement estimate
+  (`flow/eco.tcl`, `flow/spef_subset.py`, `flow/eco_local.tcl`); and the repaired block is routed again
+  from no wires (`flow/eco_route.tcl`). The stage `eco_vt` (`flow/eco_vt.tcl`) mends the setup, hold and
+  slew misses that the routed block still has, on its own extraction, by swapping cells between the
+  kit's R, L and SL flavours, which share one layout, so that nothing is routed again (its log says
+  so); a session of its own (`flow/eco_vt_apply.tcl`) makes the chosen swaps on the routed block as the
+  router wrote it.
 
-The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing and
-the ECO, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about
-44 GB at 13 threads in the route stage and at 48.7 GB in the ECO (run 7), so it runs alone, and a 48 GB
-machine needs swap space for the ECO (run 7's ECO ran with a swap file of 16 GB).
+From run 8 on, the stages from the scan stitching read wire parasitics fitted to an extraction of this
+design (`flow/rc/layer_rc.tcl`, written by `make rc_calibration` from a global-route database and the
+extraction of the block routed from it; fit and tables in runs/rc_calibration.rst), and `make rc_check`
+makes the same comparison for a later routed block without fitting. The port registers' clocks are set
+after the tree (`flow/post_cts.tcl`), and the global-route stage repairs in rounds of slew and
+capacitance, setup and hold with margins (`flow/global_route_repair.tcl`); its report at SS, TT and FF
+(`flow/global_route_report.tcl`) fails the stage on a slew pin inside the 25% margin.
+
+The thread counts are pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing,
+4 for the rest (`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 42 to 44 GB
+at 13 threads in the route stage, so it runs alone. Release 1.0's ECO routing peaked at 47.7 GB and
+needed a 16 GB swap file on a 48 GB machine; it is no longer in the default flow.
 
 `make views` writes the hand-off views after `make finish` (GDS, LEF abstract, netlist, SPEF, SDC of both
 modes, SS and FF Liberty models, pin map and slice placement) to `build/porpoise_fec/views/<variant>`, and
