@@ -63,13 +63,53 @@ proc grt_repair_design {label} {
   grt_report $label
 }
 
-# slew misses inside the margin: every pin's limit is the library's 320 ps, the specification's
-# limit, so the count is taken with the design's limit lowered by the margin and then set back
-proc grt_slew_margin_misses {} {
+# Pins inside the slew margin, in three kinds: output ports, pins of clock nets (the tree's, which no
+# repair here touches) and the rest, which the slew repair acts on. Every pin's limit is the library's
+# 320 ps, the specification's limit, so the pins are listed with the design's limit lowered by the
+# margin and the limit is then set back. Returns {rest clock ports}.
+proc grt_margin_pins {label} {
+  set file $::env(REPORTS_DIR)/5_1_grt_margin_$label.rpt
   set_max_transition [expr {320.0 * (100 - $::grt_slew_margin) / 100}] [current_design]
-  set count [sta::max_slew_violation_count]
+  report_check_types -max_slew -violators -no_line_splits > $file
   set_max_transition 320 [current_design]
-  return $count
+  set rest 0
+  set clock 0
+  set ports {}
+  set chan [open $file]
+  while {[gets $chan line] >= 0} {
+    if {![string match "*(VIOLATED)" [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+      error "global route $label: line not read in $file: $line"
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      if {[get_ports -quiet $name] eq ""} {
+        error "global route $label: $name in $file is neither a pin nor a port"
+      }
+      lappend ports $name
+      continue
+    }
+    # the database keeps the brackets of instance names escaped, as the netlist has them
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "global route $label: no instance for $name in $file"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr clock
+    } else {
+      incr rest
+    }
+  }
+  close $chan
+  puts "global route $label: inside the ${::grt_slew_margin}% slew margin $rest pins, $clock on clock nets, [llength $ports] output ports"
+  return [list $rest $clock $ports]
 }
 
 # constraints as the repair sessions read them (the port registers' arrivals come from the
@@ -103,27 +143,12 @@ puts "global route: $firm clock tree cells held in place"
 
 # Output ports: repair_design leaves the nets from the output buffers to the ports as they are, and
 # in run 8's fifth try five of them ended the stage inside the slew margin (dec_word[6] at 326.9 ps:
-# a BUFx2 placed 125 um from its port). The buffer of each such port goes to BUFx6f of its flavour.
-proc grt_output_drivers {label} {
-  set file $::env(REPORTS_DIR)/5_1_grt_output_slew_$label.rpt
-  set_max_transition [expr {320.0 * (100 - $::grt_slew_margin) / 100}] [current_design]
-  report_check_types -max_slew -violators -no_line_splits > $file
-  set_max_transition 320 [current_design]
-  set chan [open $file]
+# a BUFx2 placed 125 um from its port). After the last repair, the buffer of each output port inside
+# the margin goes to BUFx6f of its flavour.
+proc grt_output_drivers {ports label} {
   set count 0
-  while {[gets $chan line] >= 0} {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
-      continue
-    }
-    if {[string first / $name] >= 0} {
-      continue
-    }
-    # a name without a hierarchy divider is a port: a bus bit as the timer names it, dec_data[3]
-    set port [get_ports -quiet $name]
-    if {$port eq ""} {
-      error "global route $label: $name in $file is neither a pin nor a port"
-    }
-    if {[get_property $port direction] ne "output"} {
+  foreach name $ports {
+    if {[get_property [get_ports $name] direction] ne "output"} {
       continue
     }
     set net [[[ord::get_db_block] findBTerm $name] getNet]
@@ -140,7 +165,6 @@ proc grt_output_drivers {label} {
       }
     }
   }
-  close $chan
   return $count
 }
 
@@ -154,19 +178,16 @@ set round 0
 while {1} {
   incr round
   grt_repair_design design_$round
-  if {[grt_output_drivers design_$round] > 0} {
-    grt_legalise outputs_$round
-  }
   log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
   grt_legalise setup_$round
   grt_report "setup $round"
   log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
   grt_legalise hold_$round
   grt_report "hold $round"
-  set left [grt_slew_margin_misses]
+  set left [lindex [grt_margin_pins round_$round] 0]
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-  puts [format "global route round %d: %d slew pins inside the %d%% margin, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
+  puts [format "global route round %d: %d slew pins of the slew repair's inside the %d%% margin, setup WNS %.1f ps at SS, hold WNS %.1f ps" \
     $round $left $::grt_slew_margin [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
   if {($left == 0 && $setup >= 0 && $hold >= 0) || $round == 5} {
     break
@@ -175,12 +196,19 @@ while {1} {
 # The hold repair sizes cells down as well as buffering, and in run 8's sixth try its last round
 # left a slew pin over 320 ps behind the round's slew repair (369.7 ps at lambda_term[63] of lane 3).
 # When the rounds end by their limit with slew pins inside the margin, slew and capacitance are
-# repaired once more, last.
-if {$left > 0} {
-  grt_repair_design design_last
-  if {[grt_output_drivers design_last] > 0} {
-    grt_legalise outputs_last
-  }
-  puts "global route last: [grt_slew_margin_misses] slew pins inside the ${::grt_slew_margin}% margin"
+# repaired again, last, until none is left inside the margin (at most four passes).
+set last 0
+while {$left > 0 && $last < 4} {
+  incr last
+  grt_repair_design last_$last
+  set left [lindex [grt_margin_pins last_$last] 0]
 }
+# The output ports' buffers last of all: a cell swapped outside the resizer's own moves leaves its
+# parasitics state inconsistent for the resizer's next repair (EST-0104 in run 8's seventh try, in
+# the setup repair after this step), so nothing is repaired after it.
+if {[grt_output_drivers [lindex [grt_margin_pins outputs] 2] outputs] > 0} {
+  grt_legalise outputs
+  grt_report outputs
+}
+grt_margin_pins final
 port_clock::report final
