@@ -122,7 +122,11 @@ answers each:
        legalised and routed incrementally, with the clock tree's cells held in place, and a report at SS,
        TT and FF fails the stage on a slew pin inside the margin. The port registers' clock step runs
        after the tree instead of in the ECO.
-     - runs/rc_calibration.rst; run 8 (runs/run8_global_route.rst).
+     - runs/rc_calibration.rst and runs/rc_check_run8.rst (extracted over estimated capacitance 1.02 to
+       1.04 on nets of 20 um and more of a block routed after the fit); run 8's fifth try, routed once
+       with no ECO: no slew or capacitance pin over its limit at SS, TT or FF in sign-off's electrical
+       check, clocks passed (runs/run8_global_route.rst). Hold on scan shift paths (-40.1 ps at FF) was
+       left; later tries of the stage repair it at global route and are not yet routed.
    * - F2
      - The release cannot be rebuilt on a fresh machine: from an empty build ``make signoff`` runs about
        8 h, and the ECO's router peaked at 47.3 to 47.8 GB with a 16 GB swap file that the machine does
@@ -136,7 +140,8 @@ answers each:
        late miss cost about six hours.
      - medium
      - As F2: one detailed routing; the ECO is ``eco_vt`` (swaps only, 0 nets routed again, said in its log).
-     - Run 8's route stage (runs/run8_global_route.rst).
+     - Run 8: one route stage (2 h 16 min, 44.0 GB peak), then ``eco_vt`` with 551
+       swaps and ``nets routed again: 0`` (runs/run8_global_route.rst).
    * - F4
      - ``set_case_analysis 1`` on core_rst_n and fabric_rst_n was taken to hold in both modes, and the reset
        ports' input delays to bind nothing.

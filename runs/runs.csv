@@ -29,7 +29,12 @@ release-1,"4ac4e95, make signoff with the default settings in a clean clone (sta
 run7-vt-2,"046099b eco_vt (swaps made by flow/eco_vt_apply.tcl on the routed block as the router wrote it) after run7-eco-9",GDS and sign-off's layout checks (build/signoff/run7j_layout),10.2,0,3.1,0,"sign-off's routing check passed (0 markers); drc and lvs passed",15789,"334 swaps (335 kept, one instance swapped twice); 5_6_eco_vt.odb 325.7 MB, the router's size (287 MB at 65e200e); flow report unchanged (setup +10.2 ps at SS, hold +3.1 ps at FF); see release_run1.rst"
 release-2,"d63b9c0 (release 1.0), make signoff with the default settings in the clean clone of release-1 (stages to finish stamped by clean-clone runs of 0299085, 4ac4e95 and 046099b with the same keys)",GDS and whole sign-off (build/signoff/full of the release build),10.4,0,3.1,0,"0 router markers in the route stage and the ECO's routing; sign-off's routing check 0 violations, 0 shorts, 0 opens",15789,"SIGNOFF OPEN, 27 checks passed (routing, drc, lvs, slack, clocks with port skew 23.3 ps, ir 1.62%/1.17%, power 56.75 mW, gatesim, equiv, mutants, record among them); electrical open (21/14/11 slew pins, worst 482.7 ps); own checks passed (xcheck, slices, utilization, clock, SLVT 0.83%, scan shift 9 chains); see release_run2.rst"
 run7-eco-10,"c624991 (branch eco6, not on main): fifth ECO, slew step splits the loads of long nets into groups with a buffer each, nets on cells resized in place keep their old guides beside the new global routes; make signoff in a second clean clone seeded with the release build's stages",GDS and whole sign-off (build/signoff/full of that clone),10.2,0,3.4,0,"0 router markers after 22 passes (58,237 after pass 0; one M4 spacing marker from pass 14 to 21)",15790,"SIGNOFF OPEN, 27 checks passed; electrical open: 17 slew pins at SS, TT and FF (worst 460.5 ps) on four nets with BUFx16f SL drivers, against 21/14/11 in release 1.0, so not merged; routed block -107.8 ps before eco_vt (fourth ECO -100.6 ps); eco_vt 223 swaps; ir 1.59%/1.17%, power 56.73 mW, SLVT 0.79%; see run7_eco5.rst"
-run8-grt-1,"fcfa99b before its commit (per-layer values fitted, global-route stage hook first version)",global route (stopped in the stage's hook),-500.5,,-30.1,0,,,"first global routing only: 2,175 slew and 7 capacitance pins; the hook's settings were set inside the procedure that sources it (Tcl scope); see run8_global_route.rst"
-run8-grt-2,"fcfa99b before its commit (port registers' clock step in the global-route stage)",global route (stopped in the stage's hook),,,,0,,,"port registers 42.5 to 20.9 ps from the mean, then EST-0104 in the next repair_design; the step moved after the tree"
+run8-grt-1,"working tree before fcfa99b (per-layer values fitted, first version of the global-route stage script)",global route (stopped in the stage's hook),-500.5,,-30.1,0,,,"first global routing only: 2,175 slew and 7 capacitance pins; the hook's settings were set inside the procedure that sources it (Tcl scope); see run8_global_route.rst"
+run8-grt-2,"working tree before fcfa99b (port registers' clock step in the global-route stage)",global route (stopped in the stage's hook),,,,0,,,"port registers 42.5 to 20.9 ps from the mean, then EST-0104 in the next repair_design; the step moved after the tree"
 run8-grt-3,fcfa99b,global route (stopped in the final slew passes),-79.6,,-51.3,0,,,"one round each: slew repair 3,391 buffers, setup +25.1 ps in the resizer and -42.3 ps after legalisation, hold repair 14 buffers for 2,416 endpoints; legalisation moved the tree's cells (hold at SS -38.8 to -79.9 ps)"
 run8-grt-5,70ab35c,global route (stage report failed: 14 slew pins inside the 25% margin),-12.9,-26.3,-31.8,0,,,"placement estimate fitted too; tree cells held in place; 1 slew pin over 320 ps (output port dec_word[6]); hold at TT -23.5 ps; port registers 50.6 ps at worst; 43 min 23 s, peak 4.1 GB; routed as an experiment with the stamp written by hand"
+run8-grt-6,"working tree between 70ab35c and a2f6fb8 (rounds of slew, setup and hold, at most four)",global route (stage report failed: 2 slew pins over 320 ps and 17 inside the margin),15.9,0,-0.9,0,,,"hold +10.7 ps at SS, +6.5 ps at TT, -0.9 ps at FF (TNS -5.7 ps); setup +141.2 ps at TT; the output-buffer step found no port (escaped names); pins inside the margin: 6 output ports and 2 output buffers, 6 on one clock net, 3 others"
+run8-grt-7,a2f6fb8,global route (stopped in round 1),,,,0,,,"output buffers sized in round 1 with replace_cell, then EST-0104 in the setup repair; the step moved after the last repair (ae93ae9)"
+run8-route,"70ab35c (run8-grt-5's database), make route in a worktree",detailed routing (0 markers after 12 passes),,,,0,0 router markers,,"2:15:55 at 13 threads, peak 43.96 GB resident (the swap file, on, held about 1 GB while CI and a second build ran beside it); 1,249,335 um; no antenna violation; see run8_global_route.rst"
+run8-drt,"70ab35c router database, no ECO",sign-off --only slack clocks electrical (build/signoff/run8_drt),-32.5,-755.9,-40.1,,,,"electrical met at SS, TT and FF in both modes (0 slew pins, worst 304.8 ps; capacitance met), failed only on its pending row; clocks passed (port skew 46.8 ps at SS); output setup -14.1 ps; hold misses on 23 scan shift endpoints at FF"
+run8-vt,"70ab35c eco_vt (551 swaps, 0 nets routed again) and finish",sign-off --only slack clocks electrical (build/signoff/run8_final),10.2,0,-27.6,,,,"setup +10.2 ps at SS, output setup +27.2 ps; hold +12.1 ps at SS, -12.6 ps at TT (1), -27.6 ps at FF (6 scan shift endpoints); clocks passed; electrical met at every corner; routing, drc, lvs, ir, power not run"

@@ -84,7 +84,8 @@ the flow through global placement with `check_unconstrained` and the floorplan c
 on the placed database. It takes about 17 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
-`make global_route`, `make route`, `make eco_repair`, `make eco`, `make eco_vt` and `make finish` (GDS). Each stage saves its database under
+`make global_route`, `make route`, `make eco_repair`, `make eco`, `make eco_vt` and `make finish` (GDS), and
+`make rc_calibration` and `make rc_check` (wire parasitics of the estimate against an extraction). Each stage saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes. `FLOW_VARIANT` in the
 environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). Two settings come from the
 environment and enter the stage keys:
@@ -159,6 +160,20 @@ and moving the late registers onto their gate's output net (first ECO, 72.9 ps, 
 (build/signoff/run7i_timing: setup +10.4 ps at SS, hold +3.1 ps at FF), the fifth attempt at that class.
 
 Still open, with its row in `signoff/pending`:
+
+- Release 1.1 (electrical closed at its cause, signed off from an empty build) is not declared. Run 8
+  (runs/run8_global_route.rst) changed the stages from the tree on: the estimate fitted to release 1.0's
+  extraction (runs/rc_calibration.rst), the port registers' clocks set after the tree, and the
+  global-route stage repairing slew, setup and hold in rounds with margins. Its fifth try of that stage,
+  routed once (0 markers after 12 passes, 2 h 16 min, 44.0 GB peak), gave on the router's
+  database with no ECO (sign-off's slack, clocks and electrical checks, build/signoff/run8_drt of that
+  build): no slew or capacitance pin over its limit at any corner (worst 304.8 ps), clocks passed (port
+  skew 46.8 ps at SS), setup -32.5 ps at SS and hold -40.1 ps at FF on 23 scan shift paths. `eco_vt`
+  then took setup to +10.2 ps with 551 swaps and no routing, and left hold at -27.6 ps at FF in the
+  flow's view on paths with no cell to swap. The stage's later tries repair those hold paths at global
+  route (runs/run8_global_route.rst); the whole flow of the current commit, from an empty build with no
+  swap file, has not run yet, and the electrical row stays in `signoff/pending` until a whole sign-off
+  of that flow shows it passing.
 
 - Electrical, after five ECOs on run 7's design, each routed to zero markers:
 
