@@ -234,8 +234,9 @@ What this run decided, and what is open
   repaired after every change, the block came out of the router with no slew or capacitance pin over
   its limit at any corner, where release 1.0's route stage left 471, and the ECO that routed the whole
   block again is no longer needed for the electrical class. The clocks class passed with no ECO as
-  well (46.8 ps at SS, 3.2 ps inside the bound: the port registers' step now runs on placement
-  estimates, and its target of 20 ps is what keeps that margin).
+  well, with a thin margin: 46.8 ps at SS against 50 ps. The port registers' step now runs after the
+  tree on placement estimates with a 20 ps target, and the global-route estimate had put one register
+  at 50.6 ps; the step's target was not changed in this run.
 - What is left on try 5's block is hold on scan shift paths at TT and FF, which its global-route stage
   had left at -31.8 ps and which ``eco_vt`` cannot mend (no cell on the path). Try 6's rounds met hold at
   global route on those paths (-0.9 ps at FF in its report); whether the routed block then holds is not
