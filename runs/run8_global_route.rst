@@ -224,8 +224,31 @@ Later tries of the global-route stage
    pins that the slew repair acts on, clock-net pins and output ports, and the rounds and the last slew
    passes are judged on the first.
 8. ae93ae9, in the second build, from synthesis (the reset constraints' change of a2f6fb8 changed the
-   synthesis key; the synthesized netlist, the tree and the first global routing came out the same as in
-   tries 5 to 7).
+   synthesis key; the tree's port-register figures and the first global routing came out the same as in
+   tries 5 to 7). The stage passed its own report, and make wrote its stamp:
+
+   =====  ==========  ==========  ==========================================
+   round  setup SS    hold        inside the margin (slew repair's pins)
+   =====  ==========  ==========  ==========================================
+   1      -13.3       -9.9        671
+   4      +25.0       +10.0       5
+   5      +25.0       +10.0       2
+   =====  ==========  ==========  ==========================================
+
+   (the stage's own view; hold is the worse of SS and FF.) Four last slew passes left the same two pins
+   (the output buffers of ``dec_data[122]`` and ``dec_corrected[2]``), which the output-buffer step then
+   cleared with the six port buffers: ``inside the 25% slew margin 0 pins, 6 on clock nets, 0 output
+   ports``, setup +25.0 ps and no slew or capacitance pin over its limit. The report session: setup
+   +15.9 ps at SS, +141.2 ps at TT, +211.4 ps at FF; hold +10.7 ps at SS, +6.5 ps at TT, -0.9 ps at FF
+   (TNS -5.7 ps); no slew pin over 320 ps; inside the margin none on signal nets and the six leaf-buffer
+   inputs of ``clknet_2_0_0_core_clk`` (listed); no capacitance pin over its limit. The port registers
+   at global route: 50.6 ps at worst (try 5's routed block: 46.8 ps). The report does not judge hold;
+   the -0.9 ps at FF, against +10.0 ps in the stage's own session, was not traced.
+
+   Stage times of this try, from synthesis, with the route of try 5 and a CI run on the machine for part
+   of it: synthesis 2:29, floorplan 1:25, global placement 2:17, resizing 5:33, detailed placement 3:06,
+   tree 9:05, global-route stage 1:09:35 with a peak of 4.2 GB; synthesis start 22:47 to the report's
+   end 00:27, 1 h 40 min. Not routed.
 
 What this run decided, and what is open
 ---------------------------------------
@@ -239,8 +262,8 @@ What this run decided, and what is open
   at 50.6 ps; the step's target was not changed in this run.
 - What is left on try 5's block is hold on scan shift paths at TT and FF, which its global-route stage
   had left at -31.8 ps and which ``eco_vt`` cannot mend (no cell on the path). Try 6's rounds met hold at
-  global route on those paths (-0.9 ps at FF in its report); whether the routed block then holds is not
-  measured, since tries 6 to 8 were not routed.
+  global route on those paths (-0.9 ps at FF in its report, and try 8 the same); whether the routed
+  block then holds is not measured, since tries 6 to 8 were not routed.
 - Not run on any run 8 block: the routing, drc, lvs, ir, power and view checks, and the whole
   ``make signoff``. The rebuild from an empty build in a clean clone on a machine with no swap file, with
   each stage's time and peak memory, is the next run; try 8's stage times (below) and try 5's route stage

@@ -35,6 +35,7 @@ run8-grt-3,fcfa99b,global route (stopped in the final slew passes),-79.6,,-51.3,
 run8-grt-5,70ab35c,global route (stage report failed: 14 slew pins inside the 25% margin),-12.9,-26.3,-31.8,0,,,"placement estimate fitted too; tree cells held in place; 1 slew pin over 320 ps (output port dec_word[6]); hold at TT -23.5 ps; port registers 50.6 ps at worst; 43 min 23 s, peak 4.1 GB; routed as an experiment with the stamp written by hand"
 run8-grt-6,"working tree between 70ab35c and a2f6fb8 (rounds of slew, setup and hold, at most four)",global route (stage report failed: 2 slew pins over 320 ps and 17 inside the margin),15.9,0,-0.9,0,,,"hold +10.7 ps at SS, +6.5 ps at TT, -0.9 ps at FF (TNS -5.7 ps); setup +141.2 ps at TT; the output-buffer step found no port (escaped names); pins inside the margin: 6 output ports and 2 output buffers, 6 on one clock net, 3 others"
 run8-grt-7,a2f6fb8,global route (stopped in round 1),,,,0,,,"output buffers sized in round 1 with replace_cell, then EST-0104 in the setup repair; the step moved after the last repair (ae93ae9)"
+run8-grt-8,ae93ae9 (from synthesis in a second build),global route (stage report passed; stamp written by make),15.9,0,-0.9,0,,,"hold +10.7 ps at SS, +6.5 ps at TT, -0.9 ps at FF (TNS -5.7 ps); 0 slew pins over 320 ps, none on signal nets inside the 25% margin, 6 clock-net pins listed; port registers 50.6 ps at worst; stage 1:09:35, peak 4.2 GB; synthesis to report 1 h 40 min beside other runs; not routed"
 run8-route,"70ab35c (run8-grt-5's database), make route in a worktree",detailed routing (0 markers after 12 passes),,,,0,0 router markers,,"2:15:55 at 13 threads, peak 43.96 GB resident (the swap file, on, held about 1 GB while CI and a second build ran beside it); 1,249,335 um; no antenna violation; see run8_global_route.rst"
 run8-drt,"70ab35c router database, no ECO",sign-off --only slack clocks electrical (build/signoff/run8_drt),-32.5,-755.9,-40.1,,,,"electrical met at SS, TT and FF in both modes (0 slew pins, worst 304.8 ps; capacitance met), failed only on its pending row; clocks passed (port skew 46.8 ps at SS); output setup -14.1 ps; hold misses on 23 scan shift endpoints at FF"
 run8-vt,"70ab35c eco_vt (551 swaps, 0 nets routed again) and finish",sign-off --only slack clocks electrical (build/signoff/run8_final),10.2,0,-27.6,,,,"setup +10.2 ps at SS, output setup +27.2 ps; hold +12.1 ps at SS, -12.6 ps at TT (1), -27.6 ps at FF (6 scan shift endpoints); clocks passed; electrical met at every corner; routing, drc, lvs, ir, power not run"

@@ -171,8 +171,10 @@ Still open, with its row in `signoff/pending`:
   skew 46.8 ps at SS), setup -32.5 ps at SS and hold -40.1 ps at FF on 23 scan shift paths. `eco_vt`
   then took setup to +10.2 ps with 551 swaps and no routing, and left hold at -27.6 ps at FF in the
   flow's view on paths with no cell to swap. The stage's later tries repair those hold paths at global
-  route (runs/run8_global_route.rst); the whole flow of the current commit, from an empty build with no
-  swap file, has not run yet, and the electrical row stays in `signoff/pending` until a whole sign-off
+  route; the eighth, the flow of ae93ae9 from synthesis, passed the stage's own report (setup +15.9 ps at
+  SS, hold -0.9 ps at FF, no slew pin over the limit or, on signal nets, inside the 25% margin) and was
+  not routed (runs/run8_global_route.rst). The whole flow of the current commit, from an empty build with
+  no swap file, has not run yet, and the electrical row stays in `signoff/pending` until a whole sign-off
   of that flow shows it passing.
 
 - Electrical, after five ECOs on run 7's design, each routed to zero markers:
