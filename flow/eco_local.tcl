@@ -38,9 +38,10 @@ proc eco_local::where {iterm} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Inserts the hold chains; returns the number of buffers inserted. Margins in ps.
-proc eco_local::hold {label hold_margin setup_margin} {
-  variable hold_cell
+# Plans the hold chains: returns one {pin count} pair for each endpoint under the hold margin that
+# can take a buffer, the pin by its full name. Margins in ps. With ACCEPT, a command prefix, only the
+# endpoints for which `{*}$accept endpoint_pin startpoint_pin` returns true are planned.
+proc eco_local::hold_plan {label hold_margin setup_margin {accept {}}} {
   variable fast_delay
   variable slow_delay
   variable max_chain
@@ -48,13 +49,19 @@ proc eco_local::hold {label hold_margin setup_margin} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
                   -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    lappend ends [list [get_property $path endpoint] [get_property $path startpoint] \
+      [get_property $path slack]]
   }
   set plans {}
   set short 0
   set skipped {}
+  set declined 0
   foreach end $ends {
-    lassign $end pin hold
+    lassign $end pin start hold
+    if {[llength $accept] > 0 && ![{*}$accept $pin $start]} {
+      incr declined
+      continue
+    }
     set need [expr {int(ceil(($hold_margin - $hold) / $fast_delay))}]
     set setup [get_property $pin slack_max]
     if {![string is double -strict $setup] || $setup > $max_chain * $slow_delay + $setup_margin} {
@@ -70,23 +77,83 @@ proc eco_local::hold {label hold_margin setup_margin} {
       lappend skipped [format "%s (hold %.1f ps, setup %s ps)" [get_full_name $pin] $hold $setup]
       continue
     }
-    lappend plans [list $pin $iterm $count]
+    lappend plans [list [get_full_name $pin] $count]
   }
+  puts [format "eco hold %s: %d endpoints under %.1f ps, %d of them not taken, %d planned, %d short of their need for setup" \
+    $label [llength $ends] $hold_margin $declined [llength $plans] $short]
+  foreach line $skipped {
+    puts "eco hold $label: not buffered: $line"
+  }
+  return $plans
+}
+
+# The clock gate (ICG) nearest above the clock pin of the instance of PIN, through the tree's
+# buffers: its name, "root" where no gate is met before the clock's source, "port" for a pin that
+# is a port of the block, or "other MASTER" where a cell other than a buffer drives the clock net.
+proc eco_local::clock_gate {pin} {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+    return port
+  }
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL"} {
+    return "other [[[$iterm getInst] getMaster] getName]"
+  }
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {![string match BUF* $master] || $input eq "NULL"} {
+      return "other $master"
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
+# True for a scan shift input (SI) whose launching flop sits below another clock gate than its own
+# flop (or below none where its own has one, or the other way round).
+proc eco_local::scan_across_gates {end start} {
+  if {![string match */SI [get_full_name $end]]} {
+    return 0
+  }
+  return [expr {[clock_gate $end] ne [clock_gate $start]}]
+}
+
+# Inserts the chains of a plan (eco_local::hold_plan), each at its pin; returns the number of
+# buffers inserted.
+proc eco_local::hold_insert {plans} {
+  variable hold_cell
   set inserted 0
   foreach plan $plans {
-    lassign $plan pin iterm count
-    set location [where $iterm]
+    lassign $plan name count
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set location [where [sta::sta_to_db_pin $pin]]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $hold_cell -load_pins $pin -location $location \
         -buffer_name eco_hold_ -net_name eco_hold_net_
       incr inserted
     }
   }
-  puts [format "eco hold %s: %d endpoints under %.1f ps, %d buffers at %d endpoints, %d short of their need for setup" \
-    $label [llength $ends] $hold_margin $inserted [llength $plans] $short]
-  foreach line $skipped {
-    puts "eco hold $label: not buffered: $line"
-  }
+  return $inserted
+}
+
+# Inserts the hold chains; returns the number of buffers inserted. Margins in ps.
+proc eco_local::hold {label hold_margin setup_margin} {
+  set inserted [hold_insert [hold_plan $label $hold_margin $setup_margin]]
+  puts "eco hold $label: $inserted buffers inserted"
   return $inserted
 }
 

@@ -69,7 +69,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
 
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/rc/layer_rc.tcl flow/scan/stitch.tcl)
 CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_clock.tcl)
-GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/eco_common.tcl)
+GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/eco_common.tcl flow/eco_local.tcl)
 # detailed routing runs to the router's own pass limit (64), as the flow sets it; a shorter run for
 # the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
 ROUTE_SETTINGS ?=

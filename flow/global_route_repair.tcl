@@ -27,6 +27,7 @@
 # (run 8's second try, 5_1_grt.log).
 
 source flow/eco_common.tcl
+source flow/eco_local.tcl
 source flow/port_clock.tcl
 
 # (the flow sources this script inside a procedure, so its settings are global by name)
@@ -34,6 +35,7 @@ set ::grt_slew_margin 25
 set ::grt_cap_margin 25
 set ::grt_setup_margin 25
 set ::grt_hold_margin 10
+set ::grt_scan_hold_margin 30
 set ::grt_congestion $::env(REPORTS_DIR)/congestion_post_porpoise
 
 proc grt_report {label} {
@@ -168,6 +170,27 @@ proc grt_output_drivers {ports label} {
   return $count
 }
 
+# Scan shift inputs across clock gates. Every hold miss of run 8's fifth try on the router's database
+# was on a scan shift input (SI) whose launching flop (or port) sits below another clock gate than the
+# capturing flop: 23 endpoints down to -40.1 ps at FF, six of them still under zero after the swaps of
+# flow/eco_vt.tcl (-27.6 ps, a capture clock 79 ps after the launch one on two gates of lanes 6 and
+# 8). Routing moved those paths more than others: over the SI endpoints within 80 ps of a miss, the
+# routed block's hold slack (sign-off's extraction) less this stage's (its report, from the written
+# database) was -28.5 ps at worst, -14.8 ps at the 1st percentile and -9.2 ps at the 5th on 2,141
+# endpoints across gates, and -16.6, -5.4 and -2.0 ps on 15,281 below one gate
+# (runs/run8_hold_eco.rst). A hold buffer cannot be added to the routed block on this machine: the
+# detailed router with the block's wires kept, or held as obstructions, went over 37 GB within its
+# first pass (same record). So each SI pin across gates under ::grt_scan_hold_margin at any corner
+# gets a chain of hold buffers at the pin (flow/eco_local.tcl), as long as the miss needs at the
+# fastest buffer delay. An SI pin's setup slack is most of the period, as the shift path is one flop's
+# output to the next flop's input, so the chains cost no setup. The margin, 30 ps, covers the worst
+# difference measured.
+proc grt_scan_hold {label} {
+  set plans [eco_local::hold_plan $label $::grt_scan_hold_margin $::grt_setup_margin eco_local::scan_across_gates]
+  set inserted [eco_local::hold_insert $plans]
+  puts "global route $label: $inserted hold buffers at [llength $plans] scan shift inputs across clock gates under $::grt_scan_hold_margin ps"
+}
+
 # Rounds of slew and capacitance, setup, then hold, each followed by the legalisation and
 # incremental routing of what it changed, until the round ends with no slew pin inside the margin,
 # setup met at SS and hold met at every corner, at most five rounds. In run 8's fifth try the repairs
@@ -182,6 +205,7 @@ while {1} {
   grt_legalise setup_$round
   grt_report "setup $round"
   log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
+  grt_scan_hold scan_hold_$round
   grt_legalise hold_$round
   grt_report "hold $round"
   set left [lindex [grt_margin_pins round_$round] 0]

@@ -1,0 +1,65 @@
+Run 8: hold on scan shift paths across clock gates
+==================================================
+
+Run 8's fifth try of the global-route stage (70ab35c, build b11) routed with hold misses at FF on scan
+shift inputs (runs/run8_global_route.rst): 23 endpoints down to -40.1 ps on the router's database
+(sign-off --only, run8-drt in runs/runs.csv), and six down to -27.6 ps after the threshold-voltage swaps
+of ``eco_vt`` (run8-vt). This record holds the trials made on that block in session 12 to repair them
+after routing, and the measurement that moved the repair to the global-route stage. The scripts named
+here are in runs/run8_hold_eco/; none of them is a stage of the flow.
+
+Hold buffers on the routed block
+--------------------------------
+
+``hold_plan.tcl`` read the block after the swaps (5_route.odb of b11), extracted it and timed it at SS,
+TT and FF in one session (4 min 26 s, 4.4 GB peak). It read setup +10.2 ps at SS and hold +4.5, -12.6
+and -27.6 ps at SS, TT and FF, the figures that sign-off gave at TT and FF, and planned 88 hold buffers
+at the 81 endpoints under 5 ps (flow/eco_local.tcl, ``eco_local::hold_plan``).
+
+Two routing sessions were tried on that plan, each inserting the buffers, legalising them with every
+other cell locked (41.9 um of displacement in all, 1.5 um at most) and removing the wires of the 169
+nets on them:
+
+- Wires kept: the router ran on the block with the other 94,505 nets' wires in place and their guides
+  restored after a global routing (which routed 1,519 um for the nets without wires). At 8 threads it
+  held 8.4 GB after track assignment, 31.2 GB seven minutes into its first pass, 34.4 GB at a tenth of
+  it and 36.9 GB at a fifth, and was stopped by hand while still growing.
+- Wires held (``hold_route_held.tcl``): each of the 94,505 other nets' wires was detached and laid as
+  obstructions (5,260,230 of them), its guides taken off, and the net marked special, so that the
+  routers saw only the 178 nets without wires. At 4 threads the router held 19.3 GB after reading the
+  obstructions, ended its first pass in 6 min 12 s with 682 violations (1,373 um of wire, 1,714 vias)
+  at 38.2 GB peak, and was stopped by hand at 43.2 GB in its second pass, with the machine at 44 of
+  its 47 GB.
+
+Neither can run beside anything else on this machine, nor is known to end under its memory; the route
+stage itself peaks at 44.0 GB at 13 threads. The repair was moved before routing.
+
+Where the misses come from
+--------------------------
+
+``scan_hold_slack.tcl`` lists every scan shift input (SI) within 80 ps of a hold miss, at the worst of
+SS, TT and FF, and whether the launching flop (or port) and the capturing flop sit below different
+clock gates (``eco_local::clock_gate``: the nearest ICG above the clock pin, through the tree's
+buffers). It ran on b11's global-route database (its estimate, as the stage's report reads it) and on
+its router's database with sign-off's extraction of run8-drt (b11/signoff/run8_drt/parasitics/FF.spef
+at every corner); ``scan_hold_compare.py`` compares the two:
+
+================  =========  =======  ===============  ===============  ======  ================  ======
+SI endpoints      in both    worst    1st percentile   5th percentile   median  95th percentile   best
+================  =========  =======  ===============  ===============  ======  ================  ======
+across gates      2,141      -28.5    -14.8            -9.2             +0.9    +9.4              +19.2
+below one gate    15,281     -16.6    -5.4             -2.0             0.0     +3.1              +13.9
+================  =========  =======  ===============  ===============  ======  ================  ======
+
+(routed minus global-route hold slack, ps). The routed block has 23 SI endpoints under zero, the 23 of
+sign-off, and every one is across gates: the worst, lane 8's bank 1 omega_q[21], went from -31.8 ps at
+global route to -40.1 ps routed; lane 7's lambda_term[65] from +2.9 to -14.4 ps, and lane 7's bank 1
+lambda_q[67] from +19.5 to -2.3 ps. Hold repaired to a margin of 10 ps at global route does not cover
+paths whose launch and capture clocks take different routed branches.
+
+The global-route stage's scan step
+----------------------------------
+
+flow/global_route_repair.tcl now gives every SI pin across gates under 30 ps at any corner (the worst
+difference above, 28.5 ps) a chain of hold buffers at the pin, in each round after the resizer's hold
+repair (``grt_scan_hold``). An SI pin's setup slack is most of the period, so the chains cost no setup.
