@@ -63,3 +63,21 @@ The global-route stage's scan step
 flow/global_route_repair.tcl now gives every SI pin across gates under 30 ps at any corner (the worst
 difference above, 28.5 ps) a chain of hold buffers at the pin, in each round after the resizer's hold
 repair (``grt_scan_hold``). An SI pin's setup slack is most of the period, so the chains cost no setup.
+
+The step was tried in session 13 on the tree's database of the release run of d450a8b
+(runs/release_run3.rst) with ``scan_hold_test.tcl``, in a session of its own at 4 threads beside the
+release run's global-route stage:
+
+- First run, without a detailed placement in the session: the first insertion stopped the session with
+  a floating-point exception in the legaliser (``dpl::Opendp::pointOffMacro`` under
+  ``rsz::Resizer::insertBufferPostProcess``), as ``insert_buffer -location`` legalises the new cell with
+  a legaliser that has not been set up. In the stage, ``grt_legalise`` runs ``detailed_placement``
+  twice in each round before the step, so the legaliser is set up there; ``eco_local::hold_insert``
+  has no guard of its own, and any other caller needs a detailed placement first. Listed as a weakness
+  in this record.
+- Second run, with ``detailed_placement`` first: after the first global routing (12 min 31 s, 1,422,001
+  um), the plan held 1,278 SI pins across gates of the 13,823 endpoints under 30 ps (no hold repair had
+  run, so the chains were up to 8 buffers long). The chains of the first five pins, 38 buffers, were
+  inserted, legalised and routed incrementally: each of the 38 new nets had global-route guides (2 to 10
+  each), and the five pins' hold slack, reported at SS and FF (the corners the session loads) after the routing, was +43.3 to
+  +50.4 ps.
