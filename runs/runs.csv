@@ -39,3 +39,6 @@ run8-grt-8,ae93ae9 (from synthesis in a second build),global route (stage report
 run8-route,"70ab35c (run8-grt-5's database), make route in a worktree",detailed routing (0 markers after 12 passes),,,,0,0 router markers,,"2:15:55 at 13 threads, peak 43.96 GB resident (the swap file, on, held about 1 GB while CI and a second build ran beside it); 1,249,335 um; no antenna violation; see run8_global_route.rst"
 run8-drt,"70ab35c router database, no ECO",sign-off --only slack clocks electrical (build/signoff/run8_drt),-32.5,-755.9,-40.1,,,,"electrical met at SS, TT and FF in both modes (0 slew pins, worst 304.8 ps; capacitance met), failed only on its pending row; clocks passed (port skew 46.8 ps at SS); output setup -14.1 ps; hold misses on 23 scan shift endpoints at FF"
 run8-vt,"70ab35c eco_vt (551 swaps, 0 nets routed again) and finish",sign-off --only slack clocks electrical (build/signoff/run8_final),10.2,0,-27.6,,,,"setup +10.2 ps at SS, output setup +27.2 ps; hold +12.1 ps at SS, -12.6 ps at TT (1), -27.6 ps at FF (6 scan shift endpoints); clocks passed; electrical met at every corner; routing, drc, lvs, ir, power not run"
+run8-hold-1,"70ab35c router database after eco_vt (b11): 88 hold buffers at 81 endpoints under 5 ps, legalised, 169 nets' wires removed, routed with the other wires kept, 8 threads",ECO detailed routing (stopped by hand a fifth into pass 0),,,-27.6 before,,,,"8.4 GB after track assignment, 36.9 GB at a fifth of pass 0 and growing; see run8_hold_eco.rst"
+run8-hold-2,"the same plan with every other net's wires held as 5,260,230 obstructions and the nets marked special, 4 threads",ECO detailed routing (stopped by hand in pass 1),,,-27.6 before,,682 after pass 0,,"19.3 GB after reading, pass 0 in 6 min 12 s at 38.2 GB peak, 43.2 GB in pass 1; the hold repair moved to the global-route stage (d450a8b); see run8_hold_eco.rst"
+release-3,"94492e2, make signoff in a clean clone with an empty build and no swap file (session 12)",detailed routing (ended by the session's end about 35 min into the route stage),15.9,0,-0.9,0,,,"synthesis to the global-route stage's end 1 h 39 min: synthesis 2:41, floorplan 2:51, global placement 3:05, placement 9:12, scan 0:20, tree 9:58, global route 1:10:34 (4.0 GB peak); its global-route report equal to run8-grt-8's; the router at 41.3 GB 35 min in; no database kept (the machine was replaced)"
