@@ -66,3 +66,42 @@ The global-route stage (its log's step lines):
 The stage took 1:38:19, 28 minutes more than run 8's eighth try (1:09:35), which ran the same five
 rounds and four last slew passes on the same two pins; the scan step (a plan over every endpoint under
 30 ps in each round, and 2,107 buffers) is the only change, and was not timed on its own.
+
+The route stage (``5_2_route.log``), from 05:21:41 at 13 threads, alone on the machine but for a CI run
+on two cores from 08:28:
+
+=====  ===============  =========  ========
+pass   kind             markers    time
+=====  ===============  =========  ========
+0      optimization     56,054     about 38 min with the track assignment (not split in the log)
+1      optimization     13,832     51:25
+2      optimization     12,248     40:22
+3      optimization     1,077      23:57
+4      optimization     325        6:14
+5      optimization     104        2:51
+6      optimization     71         2:10
+7      guides tiles     20         4:23
+8      guides tiles     18         3:03
+9      guides tiles     18         3:00
+10     guides tiles     12         1:37
+11     guides tiles     12         1:29
+12     stubborn tiles   0          10:08
+=====  ===============  =========  ========
+
+Zero markers after 13 passes; the router's own total 3:06:09 and the step 3:08:15 at a peak of 42.5 GB
+resident (``Peak memory`` line; the router's own peak 43.5 GB), with no swap. Wire length 1,254,063 um
+(try 5: 1,249,335 um, 0 markers after 12 passes in 2:15:55). The route stamp was written at 08:30:19.
+
+The ECO stage copied the router's database (``SKIP_ECO=1``, the default), and ``eco_vt``
+(``5_6_eco_vt.log``, ended 08:34:33) read it on its own extraction at SS and FF:
+
+- the router's database: setup -40.6 ps at SS, hold +14.4 ps at SS and -6.3 ps at FF, 0 slew and 0
+  capacitance pins over their limits (try 5's: setup -32.5 ps, hold -40.1 ps at FF in sign-off's view);
+- 507 setup swaps (581 cells on the worst paths of endpoints under 10 ps at SS) took setup to +10.8 ps
+  at SS; no slew driver to swap; 59 and 36 hold swaps took hold at FF to -4.0 and then -0.4 ps, and a
+  third hold round found no cell to swap;
+- 602 swaps written and made on the router's database by ``flow/eco_vt_apply.tcl`` ("nets routed
+  again: 0");
+- left: hold -0.4 ps at FF at ``u_front_end.u_line_input.line_data[83]`` D, a path from the input port
+  to its first register, with the next endpoints of that register bank at +0.1 to +0.5 ps; in the
+  global-route stage's report the -0.9 ps at FF was on the same kind of path.

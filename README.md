@@ -173,9 +173,15 @@ Still open, with its row in `signoff/pending`:
   flow's view on paths with no cell to swap. The stage's later tries repair those hold paths at global
   route; the eighth, the flow of ae93ae9 from synthesis, passed the stage's own report (setup +15.9 ps at
   SS, hold -0.9 ps at FF, no slew pin over the limit or, on signal nets, inside the 25% margin) and was
-  not routed (runs/run8_global_route.rst). The whole flow of the current commit, from an empty build with
-  no swap file, has not run yet, and the electrical row stays in `signoff/pending` until a whole sign-off
-  of that flow shows it passing.
+  not routed (runs/run8_global_route.rst). Since d450a8b the stage also gives every scan shift input
+  whose launch and capture flops sit below different clock gates, and whose hold slack is under 30 ps at
+  any corner, a chain of hold buffers (runs/run8_hold_eco.rst): on the routed block of try 5 every hold
+  miss was of that kind, and routing moved those paths by up to -28.5 ps. `make signoff` of d450a8b from
+  an empty build in a clean clone, with no swap file, is release run 4 (runs/release_run3.rst): synthesis
+  to the tree in 29 min, the global-route stage in 1:38:19 at 4.0 GB (2,107 scan hold buffers; its
+  report setup +16.1 ps at SS, hold -0.9 ps at FF, no slew pin over 320 ps), and the route stage from
+  05:22 at 13 threads, 12 markers after 12 passes at 08:28 (try 5: 0 after 12). The electrical row stays
+  in `signoff/pending` until a whole sign-off of that flow shows it passing.
 
 - Electrical, after five ECOs on run 7's design, each routed to zero markers:
 
