@@ -73,7 +73,7 @@ on two cores from 08:28:
 =====  ===============  =========  ========
 pass   kind             markers    time
 =====  ===============  =========  ========
-0      optimization     56,054     about 38 min with the track assignment (not split in the log)
+0      optimization     56,054     35:17 (after pin access and track assignment, about 1 min)
 1      optimization     13,832     51:25
 2      optimization     12,248     40:22
 3      optimization     1,077      23:57
