@@ -126,7 +126,11 @@ answers each:
        1.04 on nets of 20 um and more of a block routed after the fit); run 8's fifth try, routed once
        with no ECO: no slew or capacitance pin over its limit at SS, TT or FF in sign-off's electrical
        check, clocks passed (runs/run8_global_route.rst). Hold on scan shift paths (-40.1 ps at FF) was
-       left; later tries of the stage repair it at global route and are not yet routed.
+       left; since d450a8b the stage gives scan shift inputs across clock gates hold chains to 30 ps
+       (runs/run8_hold_eco.rst). Release run 4 (d450a8b from an empty build, runs/release_run3.rst): the
+       router's database held 0 slew and 0 capacitance pins over their limits and hold -6.3 ps at FF in
+       ``eco_vt``'s view; after its swaps setup +10.8 ps at SS and hold -0.4 ps at FF on one input-port
+       path.
    * - F2
      - The release cannot be rebuilt on a fresh machine: from an empty build ``make signoff`` runs about
        8 h, and the ECO's router peaked at 47.3 to 47.8 GB with a 16 GB swap file that the machine does
@@ -134,14 +138,20 @@ answers each:
      - high
      - The ECO that routed the whole block again is no longer the default (``ECO_SETTINGS`` defaults to
        ``SKIP_ECO=1``): the router's database goes to the threshold-voltage swaps, which route nothing.
-     - Open: the rebuild from an empty build in a clean clone, with no swap, is not yet run.
+     - Release run 4 (runs/release_run3.rst): ``make signoff`` of d450a8b from an empty build in a clean
+       clone on a machine with no swap file; synthesis to the global-route stage's end 2 h 9 min, route
+       stage 3 h 8 min at a peak of 42.5 GB, ``eco_vt`` and the finishing stage to 08:42, 5 h 30 min
+       from the start, before sign-off and the views. The run of 94492e2 in session 12 (release run 3)
+       was ended by the session's end in its route stage.
    * - F3
      - The detailed router ran over the whole block twice (route stage and ECO), so each attempt at a
        late miss cost about six hours.
      - medium
      - As F2: one detailed routing; the ECO is ``eco_vt`` (swaps only, 0 nets routed again, said in its log).
      - Run 8: one route stage (2 h 16 min, 44.0 GB peak), then ``eco_vt`` with 551
-       swaps and ``nets routed again: 0`` (runs/run8_global_route.rst).
+       swaps and ``nets routed again: 0`` (runs/run8_global_route.rst). Release run 4: one route stage
+       (3 h 8 min, 0 markers after 13 passes), ``eco_vt`` with 602 swaps and ``nets routed again: 0``
+       (runs/release_run3.rst).
    * - F4
      - ``set_case_analysis 1`` on core_rst_n and fabric_rst_n was taken to hold in both modes, and the reset
        ports' input delays to bind nothing.
