@@ -141,8 +141,10 @@ answers each:
      - Release run 4 (runs/release_run3.rst): ``make signoff`` of d450a8b from an empty build in a clean
        clone on a machine with no swap file; synthesis to the global-route stage's end 2 h 9 min, route
        stage 3 h 8 min at a peak of 42.5 GB, ``eco_vt`` and the finishing stage to 08:42, 5 h 30 min
-       from the start, before sign-off and the views. The run of 94492e2 in session 12 (release run 3)
-       was ended by the session's end in its route stage.
+       from the start, before sign-off and the views. Its sign-off failed only on the electrical row of
+       the pending list, under which nothing failed; with the row removed (7e27640) the whole sign-off on
+       the same results ended SIGNOFF PASS. The run of 94492e2 in session 12 (release run 3) was ended
+       by the session's end in its route stage.
    * - F3
      - The detailed router ran over the whole block twice (route stage and ECO), so each attempt at a
        late miss cost about six hours.

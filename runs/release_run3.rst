@@ -105,3 +105,77 @@ The ECO stage copied the router's database (``SKIP_ECO=1``, the default), and ``
 - left: hold -0.4 ps at FF at ``u_front_end.u_line_input.line_data[83]`` D, a path from the input port
   to its first register, with the next endpoints of that register bank at +0.1 to +0.5 ps; in the
   global-route stage's report the -0.9 ps at FF was on the same kind of path.
+
+The finishing stage's report (``6_corners.rpt``, one corner per session on its own extraction)::
+
+   corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
+   slow 10.8 0.0 14.4 0.0
+   fast 234.9 0.0 3.1 0.0
+
+Stamps: route 08:30:19, ECO (copy) 08:30:19, ``eco_vt`` 08:34:33, finishing stage 08:42:19 (its
+report step 7:06.9 at 4.9 GB). From ``make cts``'s start (03:12) to the finishing stage's stamp:
+5 h 30 min.
+
+Sign-off of the release run
+---------------------------
+
+``make signoff`` ran sign-off at 8 threads from 08:42 (``build/signoff/full`` of the release build)::
+
+   SIGNOFF FAIL porpoise_fec (not signed off): 27 passed; failed: electrical; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults
+
+The one failed item is electrical's ``pending/*``: "nothing fails under the pending row
+porpoise_fec:electrical: remove the row". Figures from its ``report.json`` and item lines:
+
+==========================  ==========================================================================
+item                        result
+==========================  ==========================================================================
+setup, func, SS             +10.8 ps (``engine_lambda[47]`` to ``g_engine[1].root_q[12]``)
+output setup, func, SS      +35.3 ps at ``dec_data[95]``
+hold, FF (both modes)       +3.1 ps (``loc_lambda[4]`` to lane 7 bank 0 ``lambda_q[4]`` D)
+hold, TT and SS             +11.9 ps and +14.4 ps (SS: a scan shift input of the latency line)
+clocks                      core_clk port skew 47.3 ps at SS (``align_data[117]``), 35.5 ps at TT,
+                            35.7 ps at FF (at most 50); clock slew 43.8 ps at TT (limit 60)
+electrical                  0 slew and 0 capacitance pins over at SS, TT and FF in both modes; worst
+                            slew 308 ps at SS (``_124166_/C2``), 287 to 288 ps at TT and FF
+                            (``clkbuf_leaf_3_core_clk/A``); worst load 15.2 fF of 23.0 fF
+routing                     0 rule violations, 0 shorts, 0 of 96,800 signal nets open, none above M7
+drc                         258 rules run; no wire, via or pin of the database missing from the GDS
+lvs                         7 of 7 items
+ir                          1.75% VDD (11.0 mV), 1.11% VSS (7 mV), limit 3%
+power                       57.05 mW at SS on the workload (row buffers 19.32 mW)
+record                      17 of 17 figures within 2% of runs/signoff.csv (release 1.0's)
+size                        81,269 synthesized cells; 96,109 placed cells, cell area 16,052 um2
+==========================  ==========================================================================
+
+The project's own checks after it: four-state reset, slices (11,792 registers in their slices, largest
+move 0.000 um), utilization 53.98%, clock, SLVT share 1.12% (1,076 of 96,109 cells) and scan shift
+(9 chains, 4,351 bits checked at the expected inversion, every flop at its listed place, 504 s).
+The views then stopped at the pin map: "pinmap: core_rst_n is on clock core_clk in func and None in
+shift", as the reset constraints' change (a2f6fb8) holds the resets constant in shift with no delay
+there. ``make signoff`` ended with "make signoff: failed: signoff views (sign-off verdict FAIL)". 04630a2
+lets such a port keep its func clock (a shift view without the constant still fails); ``make
+views-only`` in the release clone at 04630a2 (09:52 to 09:58) wrote every view and passed the abstract
+check, both model checks (1,158 arc tables each within 1.0 ps of the block's timing) and both SDC
+read-backs. The pin map equals doc/pinmap.rst. The FF model's port figures give fabric_rst_n a hold
+slack of -3.7 ps at its port: the model session reads the func SDC view without driving cells, and
+sign-off, with them, met hold at FF on every path.
+
+Sign-off with the row removed
+-----------------------------
+
+7e27640 removes the electrical row from ``signoff/pending`` and changes records only. A whole sign-off
+at 7e27640 on the release build's results folder, with ``--record``, ran in a second clone at 6 threads
+from 09:09 (``signoff run signoff/porpoise_fec.toml -D results=<release build>/porpoise_fec/results/asap7/porpoise_fec/base
+--record -j 6 --out build/signoff/record``)::
+
+   SIGNOFF PASS porpoise_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+   record
+
+and "record: 15 figures were written to runs/signoff.csv, not compared". Its figures equal those of
+the release run's own sign-off above (setup +10.8 ps, hold +3.1 ps, 57.045 mW, 16,052.5 um2,
+1,254,064 um).
+
+It wrote ``runs/signoff.csv``, which is committed from that run. A first ``--record`` run at d450a8b,
+started beside the release run's sign-off at 08:42, was stopped at 09:05, before its end, when the
+release run's electrical check had shown that the pending row had to go.

@@ -7,11 +7,52 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec of release 1.0, cells coloured by unit, row buffers flush south](doc/layout.png)
+![Routed porpoise_fec of release run 4 (d450a8b), cells coloured by unit, row buffers flush south](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of the release run of d63b9c0
-(below). Every standard cell is coloured by its unit, which is taken from the register names and, for the
+The picture is drawn by `flow/layout_picture.py` from the final database of release run 4, `make signoff`
+of d450a8b from an empty build (below). Every standard cell is coloured by its unit, which is taken from the register names and, for the
 synthesized logic, from the registers that the cell feeds.
+
+## Release 1.1
+
+Release 1.1 is declared at commit 7e27640 on the block built by release run 4 (runs/release_run3.rst):
+`make signoff` of d450a8b with the default settings and no environment overrides, in a clean clone whose
+`build/` started empty, on a machine with no swap file. Every stage ran from synthesis in that build:
+synthesis to the tree in 29 minutes, the global-route stage 1 h 38 min (4.0 GB peak), the route stage
+3 h 8 min (0 markers after 13 passes, 42.5 GB peak), `eco_vt` and the finishing stage to 08:42, 5 h 30 min
+from the start; sign-off, the project's own checks and the views followed. 7e27640 differs from d450a8b
+in records, in the removal of the electrical row from `signoff/pending` and in `runs/signoff.csv`; no
+stage key changed.
+
+- The release run's own sign-off (`build/signoff/full` of its build) ended SIGNOFF FAIL with 27 checks
+  passed and one failed item: electrical's pending row, as "nothing fails under the pending row
+  porpoise_fec:electrical: remove the row". Every slew and capacitance item of that check passed at SS,
+  TT and FF in both modes.
+- With the row removed, the whole sign-off at 7e27640 on the same results folder, with `--record`
+  (`signoff run signoff/porpoise_fec.toml -D results=<release build's results> --record -j 6`, in a
+  clone of 7e27640), ended SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults, and record, which `--record` writes rather than compares); it wrote `runs/signoff.csv`.
+- The project's own checks of the release run passed: four-state reset, slices, utilization, clock, SLVT
+  share and scan shift. Its views stopped at the pin map, whose script took the resets, held constant in
+  shift since the reset constraints' change, for ports on no clock there; 04630a2 fixed the script, and
+  `make views-only` in the release clone at 04630a2 then wrote every view and passed their checks (the
+  abstract, the SS and FF models against the block's timing, both SDC views read back). Its pin map is
+  byte for byte doc/pinmap.rst, as the pins do not depend on the routing.
+
+| Target | Specification | Release 1.1 (release run 4) |
+|---|---|---|
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.8 ps at SS on extracted routed wires, func; output ports +35.3 ps; shift +744.1 ps |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, +11.9 ps at TT, +14.4 ps at SS, both modes |
+| detailed routing | no DRC marker | 0 router markers after 13 passes; routing check 0 violations, 0 shorts, 0 of 96,800 nets open, no net above M7 |
+| drc, lvs | no class beyond a stock block's; no short | drc passed (258 rules), lvs passed (7 of 7) |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | core_clk port skew 47.3 ps at SS, 35.5 ps at TT, 35.7 ps at FF; clock slew 43.8 ps |
+| slew, capacitance | 320 ps; Liberty capacitance | 0 pins over at SS, TT and FF; worst slew 308 ps at SS, worst load 15.2 fF of 23.0 fF |
+| static IR drop | 3% per rail | 1.75% VDD (11.0 mV), 1.11% VSS (7 mV) |
+| power | recorded | 57.05 mW at SS on the workload, row buffers 19.32 mW |
+| SLVT share | at most 28% | 1.12% (1,076 of 96,109 cells; own check) |
+| latency, throughput | N <= 584 fixed; one row per 256 cycles | 580 cycles; 256 cycles per row |
+| outline, die goal | frozen 274.752 x 139.860 um | die 38,427 um2 (goal met), utilization 53.98% |
+| size | 100,000 cells planned | 81,269 synthesized cells; 96,109 placed cells, cell area 16,052 um2; wire 1,254,064 um |
 
 ## Release 1.0
 
@@ -29,7 +70,7 @@ content-keyed stage stamp as at d63b9c0, which changes records only. It ended wi
 The block is not signed off: SIGNOFF PASS needs the electrical class, which is open after four ECOs
 (see Open items).
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure in the column "Release 1.0" comes from the release run of d63b9c0 (its sign-off in
 `build/signoff/full` of the release build, its own checks in the log of the same `make signoff`). The
@@ -159,31 +200,37 @@ and moving the late registers onto their gate's output net (first ECO, 72.9 ps, 
 111.2 ps). Slack is met in both modes at every corner after the fourth ECO and the `eco_vt` stage
 (build/signoff/run7i_timing: setup +10.4 ps at SS, hold +3.1 ps at FF), the fifth attempt at that class.
 
-Still open, with its row in `signoff/pending`:
+Closed by release run 4 (runs/release_run3.rst): electrical, at its cause, and the rebuild from an empty
+build. Run 8 (runs/run8_global_route.rst) changed the stages from the tree on: the estimate fitted to
+release 1.0's extraction (runs/rc_calibration.rst), the port registers' clocks set after the tree, and the
+global-route stage repairing slew, setup and hold in rounds with margins; its fifth try, routed once, left
+no slew or capacitance pin over its limit and hold -40.1 ps at FF on 23 scan shift paths across clock
+gates. Since d450a8b the global-route stage gives every scan shift input across clock gates under 30 ps
+at any corner a chain of hold buffers (runs/run8_hold_eco.rst; 2,107 buffers in release run 4). Release
+run 4's router database held hold -6.3 ps at FF in `eco_vt`'s view, which its 602 swaps (no net routed
+again) took to a sign-off hold of +3.1 ps at FF, and no slew or capacitance pin over its limit at any
+corner; the electrical row left `signoff/pending` at 7e27640. The flow ran from an empty build with no
+swap file in 5 h 30 min to the finishing stage, the router peaking at 42.5 GB.
 
-- Release 1.1 (electrical closed at its cause, signed off from an empty build) is not declared. Run 8
-  (runs/run8_global_route.rst) changed the stages from the tree on: the estimate fitted to release 1.0's
-  extraction (runs/rc_calibration.rst), the port registers' clocks set after the tree, and the
-  global-route stage repairing slew, setup and hold in rounds with margins. Its fifth try of that stage,
-  routed once (0 markers after 12 passes, 2 h 16 min, 44.0 GB peak), gave on the router's
-  database with no ECO (sign-off's slack, clocks and electrical checks, build/signoff/run8_drt of that
-  build): no slew or capacitance pin over its limit at any corner (worst 304.8 ps), clocks passed (port
-  skew 46.8 ps at SS), setup -32.5 ps at SS and hold -40.1 ps at FF on 23 scan shift paths. `eco_vt`
-  then took setup to +10.2 ps with 551 swaps and no routing, and left hold at -27.6 ps at FF in the
-  flow's view on paths with no cell to swap. The stage's later tries repair those hold paths at global
-  route; the eighth, the flow of ae93ae9 from synthesis, passed the stage's own report (setup +15.9 ps at
-  SS, hold -0.9 ps at FF, no slew pin over the limit or, on signal nets, inside the 25% margin) and was
-  not routed (runs/run8_global_route.rst). Since d450a8b the stage also gives every scan shift input
-  whose launch and capture flops sit below different clock gates, and whose hold slack is under 30 ps at
-  any corner, a chain of hold buffers (runs/run8_hold_eco.rst): on the routed block of try 5 every hold
-  miss was of that kind, and routing moved those paths by up to -28.5 ps. `make signoff` of d450a8b from
-  an empty build in a clean clone, with no swap file, is release run 4 (runs/release_run3.rst): synthesis
-  to the tree in 29 min, the global-route stage in 1:38:19 at 4.0 GB (2,107 scan hold buffers; its
-  report setup +16.1 ps at SS, hold -0.9 ps at FF, no slew pin over 320 ps), and the route stage from
-  05:22 at 13 threads, 12 markers after 12 passes at 08:28 (try 5: 0 after 12). The electrical row stays
-  in `signoff/pending` until a whole sign-off of that flow shows it passing.
+Still open or listed:
 
-- Electrical, after five ECOs on run 7's design, each routed to zero markers:
+- Margins of release 1.1 are thin in three places: core_clk port skew 47.3 ps at SS against 50 ps (the
+  port registers' step runs on placement estimates after the tree, and its target was not changed),
+  hold +3.1 ps at FF, and the worst signal slew 308 ps at SS against 320 ps. A change that moves the
+  tree or the routing can cross any of them.
+- The global-route stage's scan step inserts hold chains with `insert_buffer -location`, which stops the
+  session with a floating-point exception in the legaliser when no detailed placement has run earlier
+  in it (runs/run8_hold_eco.rst); in the stage the legalisation always runs first, and
+  `eco_local::hold_insert` has no guard of its own.
+- The flow's `eco_vt` view read hold -0.4 ps at FF on an input-port path (line_data[83]) where sign-off
+  and the finishing stage's report, each timing one corner with its own extraction, read +3.1 ps at
+  worst; the flow's view loads SS and FF in one session. The difference was not traced.
+- The integration notes still give release 1.0's figures (clock latency at the pins among them); release
+  run 4's views are written and checked but their figures are not yet copied into the notes. Its FF
+  model session, which reads the func SDC view without driving cells, gives fabric_rst_n a hold slack of
+  -3.7 ps at its port (sign-off, with the driving cells, met hold at FF on every path, +3.1 ps at worst).
+
+- History: electrical after five ECOs on run 7's design (release 1.0), each routed to zero markers:
 
   | ECO | setup at SS | output setup | hold at FF | slew pins at SS | what its repair session missed |
   |---|---|---|---|---|---|
