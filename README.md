@@ -17,12 +17,13 @@ synthesized logic, from the registers that the cell feeds.
 
 Release 1.1 is declared at commit 7e27640 on the block built by release run 4 (runs/release_run3.rst):
 `make signoff` of d450a8b with the default settings and no environment overrides, in a clean clone whose
-`build/` started empty, on a machine with no swap file. Every stage ran from synthesis in that build:
-synthesis to the tree in 29 minutes, the global-route stage 1 h 38 min (4.0 GB peak), the route stage
+`build/` started empty, on a machine with no swap file (`make cts`, then `make signoff` in the same
+clone). Every stage ran from synthesis in that build: synthesis to the tree in 29 minutes, the global-route stage 1 h 38 min (4.0 GB peak), the route stage
 3 h 8 min (0 markers after 13 passes, 42.5 GB peak), `eco_vt` and the finishing stage to 08:42, 5 h 30 min
 from the start; sign-off, the project's own checks and the views followed. 7e27640 differs from d450a8b
-in records, in the removal of the electrical row from `signoff/pending` and in `runs/signoff.csv`; no
-stage key changed.
+in records and in the removal of the electrical row from `signoff/pending`; the commits after it fix the
+pin map script (04630a2) and add records, `runs/signoff.csv` from the passing run among them. No stage
+key changed.
 
 - The release run's own sign-off (`build/signoff/full` of its build) ended SIGNOFF FAIL with 27 checks
   passed and one failed item: electrical's pending row, as "nothing fails under the pending row
