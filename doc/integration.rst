@@ -5,13 +5,15 @@ Integration notes
 four copies, one per 100G port. These notes, the interface specification and the hand-off views give what the
 top level needs to place, connect, clock, supply and time the copies without reading the flow.
 
-The figures below come from the views of release 1.0: ``make signoff`` at d63b9c0 in a clean clone, flow
-variant ``base`` (runs/release_run2.rst), whose block is run 7's design after its fourth ECO (d80ea89) and
-the threshold-voltage stage ``eco_vt``. Every view check passed, and both models and their port figures equal,
-apart from the variant's name, those of run 7 written by ``make views-only FLOW_VARIANT=run7`` at fb09db0
-(runs/run7_eco4.rst). Sign-off of the release run ended SIGNOFF OPEN with 27 checks passed: slack and clocks
-in both modes at every corner (setup +10.4 ps at SS, hold +3.1 ps at FF, core_clk port skew 23.3 ps),
-routing, drc, lvs and ir among them; 21 slew pins are still over the limit, so the block is not signed off. Its
+The figures below come from the views of release 1.1 where a section says so: release run 4, ``make
+signoff`` of d450a8b from an empty build in a clean clone, flow variant ``base``, with its views written by
+``make views-only`` at 04630a2 (runs/release_run3.rst). The whole sign-off on its results at 7e27640
+ended SIGNOFF PASS with 27 checks passed: setup +10.8 ps at SS, hold +3.1 ps at FF, core_clk port skew 47.3 ps at SS, no slew or
+capacitance pin over its limit, routing, drc, lvs and ir among them. The clock latencies, power and drop
+below are release 1.1's. The per-bus margins and the boundary slacks under "Timing at the boundary" are
+still release 1.0's (run 7's design after its fourth ECO and ``eco_vt``, runs/run7_eco4.rst): release run 4
+wrote its own in the views' model checks (``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check``
+of its build), which are not copied here. The block's
 pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
 and the straps do not depend on the routing. Figures from other runs name their run.
 
@@ -127,7 +129,8 @@ The top drives ``core_clk`` and ``fabric_clk`` at the block's pins, and the bloc
 its registers. The port budgets count from the mean arrival at those registers, so the top balances its
 tree to deliver the edge at the block's clock pin that much earlier than at its own registers that exchange
 data with the block. The latencies below are measured from an ideal edge at the pin, without derates, in the
-sessions that wrote the models (run 7 after ``eco_vt``).
+sessions that wrote the models (release run 4; release 1.0's were 294.1, 347.4 and 479.3 ps for core_clk at
+SS).
 
 .. list-table::
    :header-rows: 1
@@ -140,24 +143,24 @@ sessions that wrote the models (run 7 after ``eco_vt``).
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 294.1
-     - 347.4
-     - 479.3
+     - 287.7
+     - 358.5
+     - 446.9
    * - ``core_clk``
      - FF
-     - 184.3
-     - 221.3
-     - 333.6
+     - 179.7
+     - 227.1
+     - 307.5
    * - ``fabric_clk``
      - SS
-     - 106.0
-     - 110.0
-     - 114.6
+     - 106.3
+     - 110.2
+     - 114.4
    * - ``fabric_clk``
      - FF
-     - 70.5
+     - 70.3
      - 73.0
-     - 75.8
+     - 75.7
 
 The earliest and latest figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 In run 4, sign-off's own mean arrival was later than the models' (``core_clk`` 438.2 ps at SS and 257.1 ps
@@ -325,9 +328,9 @@ pad (``flow/floorplan/power_sources.py`` writes them). Each copy must therefore 
 south and west of a VDD bump of the ASIC's grid. A copy placed otherwise needs its drop analysis run again
 with its own points.
 
-At SS, with the testbench workload at 1.0 GHz, one copy takes 56.75 mW, 19.32 mW of it in the row buffers
-(release run, sign-off's power check). The static drop from the bumps to the cells is 1.62% on VDD (10.2 mV)
-and 1.17% on VSS (7.4 mV) in the same run, against the specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
+At SS, with the testbench workload at 1.0 GHz, one copy takes 57.05 mW, 19.32 mW of it in the row buffers
+(release run 4, sign-off's power check; release 1.0: 56.75 mW). The static drop from the bumps to the cells
+is 1.75% on VDD (11.0 mV) and 1.11% on VSS (7 mV) in the same run, against the specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
 package up to the bumps adds to it.
 
 Test
@@ -392,8 +395,11 @@ assigned positions.
 What was run and what was not
 -----------------------------
 
-The release run (``make signoff`` at d63b9c0 in a clean clone, runs/release_run2.rst) wrote every view of
-release 1.0 and passed the checks of the abstract, both models and both SDC views. On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
+Release run 4 (``make signoff`` of d450a8b from an empty build, runs/release_run3.rst) stopped at the pin
+map, and ``make views-only`` at 04630a2 in the same clone then wrote every view of release 1.1 and passed
+the checks of the abstract, both models (1,158 arc tables each, largest difference 0.001 ps) and both SDC
+views. The release run of release 1.0 (``make signoff`` at d63b9c0 in a clean clone,
+runs/release_run2.rst) wrote every view of release 1.0 and passed the same checks. On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
 view, and the checks of the abstract, the models and the SDC views passed (runs/run7_eco4.rst). On run 4's
 final database the same target had written every view and passed the same checks (runs/views_run4.rst),
 and each check was also seen to fail on a hand-edited copy of its view. ``make signoff`` ran ``make views``

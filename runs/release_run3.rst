@@ -106,7 +106,8 @@ The ECO stage copied the router's database (``SKIP_ECO=1``, the default), and ``
   to its first register, with the next endpoints of that register bank at +0.1 to +0.5 ps; in the
   global-route stage's report the -0.9 ps at FF was on the same kind of path.
 
-The finishing stage's report (``6_corners.rpt``, one corner per session on its own extraction)::
+The finishing stage's report (``6_corners.rpt``: SS and FF in one session, each corner reading the
+extraction of the final database, ``flow/final_report.tcl``)::
 
    corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
    slow 10.8 0.0 14.4 0.0

@@ -224,8 +224,9 @@ Still open or listed:
   in it (runs/run8_hold_eco.rst); in the stage the legalisation always runs first, and
   `eco_local::hold_insert` has no guard of its own.
 - The flow's `eco_vt` view read hold -0.4 ps at FF on an input-port path (line_data[83]) where sign-off
-  and the finishing stage's report, each timing one corner with its own extraction, read +3.1 ps at
-  worst; the flow's view loads SS and FF in one session. The difference was not traced.
+  and the finishing stage's report (`flow/final_report.tcl`, on the final database's extraction) read
+  +3.1 ps at worst on another path; `eco_vt` times its own extraction of the router's database with SS
+  and FF in one session. The difference was not traced.
 - The integration notes still give release 1.0's figures (clock latency at the pins among them); release
   run 4's views are written and checked but their figures are not yet copied into the notes. Its FF
   model session, which reads the func SDC view without driving cells, gives fabric_rst_n a hold slack of
