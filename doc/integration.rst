@@ -10,10 +10,8 @@ signoff`` of d450a8b from an empty build in a clean clone, flow variant ``base``
 ``make views-only`` at 04630a2 (runs/release_run3.rst). The whole sign-off on its results at 7e27640
 ended SIGNOFF PASS with 27 checks passed: setup +10.8 ps at SS, hold +3.1 ps at FF, core_clk port skew 47.3 ps at SS, no slew or
 capacitance pin over its limit, routing, drc, lvs and ir among them. The clock latencies, power and drop
-below are release 1.1's. The per-bus margins and the boundary slacks under "Timing at the boundary" are
-still release 1.0's (run 7's design after its fourth ECO and ``eco_vt``, runs/run7_eco4.rst): release run 4
-wrote its own in the views' model checks (``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check``
-of its build), which are not copied here. The block's
+below, the per-bus margins and the boundary slacks are release 1.1's, from the views' model checks
+(``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check`` of its build). The block's
 pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
 and the straps do not depend on the routing. Figures from other runs name their run.
 
@@ -220,18 +218,18 @@ The models carry neither the 5% OCV derate nor the clock uncertainty. The top ap
 its clocks and derates the models' delay arcs like its own cells, but a check arc takes no derate, so the
 block's share of OCV on an input path is missing from it. An output arc has one delay, taken from the latest
 path, and counts the port's net inside the block into its driver's load (the pin's capacitance is that net,
-and the top adds it), so the arc reads up to 32.4 ps later than the block's own path at SS and 18.3 ps at
-FF. That errs safe for setup at the top's registers and unsafe for hold. No arc of either model passes a row
+and the top adds it), so the arc reads up to 29.5 ps later than the block's own path at SS and 17.5 ps at
+FF (release run 4; release 1.0: 32.4 ps and 18.3 ps). That errs safe for setup at the top's registers and unsafe for hold. No arc of either model passes a row
 buffer, so neither rests on the row buffer's typical-only view and neither is marked as an estimate.
 
 ``tests/views/model_check.py`` holds every arc table against the block's own timing in the same session and
 on the model's own terms: setup, hold and clock-tree arcs must equal it within 1 ps for each transition, and
-an output arc must not be earlier than it by more than 1 ps. In run 7 after ``eco_vt`` it compared 1,158 tables at each
+an output arc must not be earlier than it by more than 1 ps. In release run 4 it compared 1,158 tables at each
 corner, and the largest difference on setup, hold and clock-tree arcs was 0.001 ps. It also prints what
 the top must keep beyond the models, per bus, taking the top to derate the models' delay arcs by the same 5%
 as its own cells.
 
-.. list-table:: Margin the top must keep beyond the models (run 7 after ``eco_vt``, ps)
+.. list-table:: Margin the top must keep beyond the models (release run 4, the largest of each group's buses, ps)
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
@@ -243,31 +241,31 @@ as its own cells.
      - Output hold SS
      - Output hold FF
    * - ``rx_data``, ``rx_valid``
-     - 27.9
-     - 15.9
-     - 28.3
-     - 16.2
+     - 28.9
+     - 17.0
+     - 29.3
+     - 17.3
      -
      -
    * - ``ctl_*`` inputs
-     - 26.4
-     - 14.3
-     - 12.2
-     - 7.9
+     - 26.0
+     - 14.0
+     - 12.0
+     - 7.6
      -
      -
    * - ``core_rst_n``, ``fabric_rst_n``
-     - 22.9
-     - 13.7
-     - 23.3
-     - 13.9
+     - 19.9
+     - 12.2
+     - 20.3
+     - 12.3
      -
      -
    * - ``scan_in``
-     - 37.0
-     - 20.1
-     - 37.3
-     - 20.3
+     - 30.4
+     - 17.2
+     - 30.9
+     - 17.4
      -
      -
    * - ``dec_*``
@@ -275,39 +273,43 @@ as its own cells.
      -
      -
      -
-     - 51.3
-     - 29.0
+     - 51.6
+     - 29.5
    * - ``trig_fire``
      -
      -
      -
      -
-     - 16.3
-     - 8.3
+     - 17.3
+     - 9.0
    * - ``ctl_*`` outputs
      -
      -
      -
      -
-     - 41.4
+     - 41.5
      - 19.7
    * - ``scan_out``
      -
      -
      -
      -
-     - 20.4
-     - 10.7
+     - 19.7
+     - 11.6
 
 Setup at the top's registers that take the block's outputs needs no margin beyond the models. The hold margin
-to leave at the boundary is therefore 37.3 ps at SS and 20.3 ps at FF on the block's inputs (``scan_in``; 28.3
-ps and 16.2 ps on ``rx_*``), and 51.3 ps at SS and 29.0 ps at FF at the top's registers that take its outputs
+to leave at the boundary is therefore 30.9 ps at SS and 17.4 ps at FF on the block's inputs (``scan_in``; 29.3
+ps and 17.3 ps on ``rx_*``), and 51.6 ps at SS and 29.5 ps at FF at the top's registers that take its outputs
 (``dec_data``). Timing the boundary flat, with the
 block's netlist and SPEF, removes the need for these margins. That flat run has not been made.
 
 In the same sessions, on the block's own terms with derates and uncertainty but without driving cells, every
-port met its budget at both corners. The least setup slack was 43.0 ps (``dec_data`` at SS) and the least
-hold slack 11.4 ps (``fabric_rst_n`` at FF).
+port met its setup budget at both corners, the least setup slack being 35.9 ps (``dec_data`` at SS), and
+every port but one met its hold budget: ``fabric_rst_n`` read -3.7 ps at FF (+1.8 ps at SS), the next
+least being 12.0 ps (``rx_data`` at FF). Sign-off, which gives the inputs their driving cells, met hold at
+FF on every path (+3.1 ps at worst), so the miss is the session's, without a driver's slower edge at the
+pin; a top that drives ``fabric_rst_n`` with a sharper edge than the SDC's driving cell should time that
+input flat. Release 1.0's sessions read 43.0 ps and 11.4 ps (``fabric_rst_n`` at FF).
 
 Resets
 ------

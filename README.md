@@ -227,10 +227,10 @@ Still open or listed:
   and the finishing stage's report (`flow/final_report.tcl`, on the final database's extraction) read
   +3.1 ps at worst on another path; `eco_vt` times its own extraction of the router's database with SS
   and FF in one session. The difference was not traced.
-- The integration notes still give release 1.0's figures (clock latency at the pins among them); release
-  run 4's views are written and checked but their figures are not yet copied into the notes. Its FF
-  model session, which reads the func SDC view without driving cells, gives fabric_rst_n a hold slack of
-  -3.7 ps at its port (sign-off, with the driving cells, met hold at FF on every path, +3.1 ps at worst).
+- The FF model session of release run 4's views, which reads the func SDC view without driving cells,
+  gives fabric_rst_n a hold slack of -3.7 ps at its port; sign-off, with the driving cells, met hold at
+  FF on every path (+3.1 ps at worst). The integration notes say so and ask a top with a sharper edge at
+  that pin to time it flat.
 
 - History: electrical after five ECOs on run 7's design (release 1.0), each routed to zero markers:
 
