@@ -43,3 +43,4 @@ run8-hold-1,"70ab35c router database after eco_vt (b11): 88 hold buffers at 81 e
 run8-hold-2,"the same plan with every other net's wires held as 5,260,230 obstructions and the nets marked special, 4 threads",ECO detailed routing (stopped by hand in pass 1),,,-27.6 before,,682 after pass 0,,"19.3 GB after reading, pass 0 in 6 min 12 s at 38.2 GB peak, 43.2 GB in pass 1; the hold repair moved to the global-route stage (d450a8b); see run8_hold_eco.rst"
 release-3,"94492e2, make signoff in a clean clone with an empty build and no swap file (session 12)",detailed routing (ended by the session's end about 35 min into the route stage),15.9,0,-0.9,0,,,"synthesis to the global-route stage's end 1 h 39 min: synthesis 2:41, floorplan 2:51, global placement 3:05, placement 9:12, scan 0:20, tree 9:58, global route 1:10:34 (4.0 GB peak); its global-route report equal to run8-grt-8's; the router at 41.3 GB 35 min in; no database kept (the machine was replaced)"
 release-4,"d450a8b, make signoff in a clean clone with an empty build and no swap file (session 13)",GDS and whole sign-off (build/signoff/full of the release build),10.8,0,3.1,0,"0 router markers after 13 passes; routing 0 violations, drc and lvs passed",16052.5,"SIGNOFF FAIL with 27 passed, failed only on electrical's pending row (nothing failed under it); 0 slew or capacitance pins over at SS, TT and FF (worst 308 ps); clocks port skew 47.3 ps at SS; hold +14.4/+11.9/+3.1 ps at SS/TT/FF; IR 1.75% VDD; 57.05 mW; global-route stage 1:38:19 with 2,107 scan hold buffers; route 3:08:15 at 42.5 GB; eco_vt 602 swaps, 0 nets routed again; start to finishing stage 5 h 30 min; own checks passed; see release_run3.rst"
+release-4-pass,"7e27640 (electrical row removed from signoff/pending), whole sign-off with --record on release-4's results, in a clone of 7e27640",whole sign-off (build/signoff/record of that clone),10.8,0,3.1,0,"routing 0 violations, drc and lvs passed",16052.5,"SIGNOFF PASS, 27 passed; record not applicable (15 figures written to runs/signoff.csv); every figure equal to release-4's own sign-off; release 1.1; see release_run3.rst"
