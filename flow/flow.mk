@@ -74,26 +74,15 @@ GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl flow/globa
 # the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
 ROUTE_SETTINGS ?=
 ROUTE_KEY := $(call stage_key,$(GLOBAL_ROUTE_KEY) $(ROUTE_SETTINGS),)
-# With SKIP_ECO=1 (the default since the global-route stage repairs in order on calibrated
-# parasitics) the router's database goes as it is to the threshold-voltage swaps and the finishing
-# stages. ECO_SETTINGS=ECO_ROUTE_END_ITERATION=64 runs release 1.0's ECO instead: repair on the
-# extraction, then the whole block routed again from no wires with the router's own pass limit.
-ECO_SETTINGS ?= SKIP_ECO=1
-# (the repair sessions and the ECO's routing are stamped apart, so that a session that ends during
-# the routing resumes there)
-ECO_REPAIR_KEY := $(call stage_key,$(ROUTE_KEY) $(filter SKIP_ECO=%,$(ECO_SETTINGS)),flow/eco_common.tcl flow/eco_ports.tcl flow/eco.tcl flow/eco_local.tcl flow/spef_subset.py flow/port_clock.tcl)
-ECO_KEY := $(call stage_key,$(ECO_REPAIR_KEY) $(ECO_SETTINGS),flow/eco_route.tcl)
 # threshold-voltage swaps on the routed block, with no routing (flow/eco_vt.tcl)
-ECO_VT_KEY := $(call stage_key,$(ECO_KEY),flow/eco_vt.tcl flow/eco_vt_apply.tcl)
+ECO_VT_KEY := $(call stage_key,$(ROUTE_KEY),flow/eco_vt.tcl flow/eco_vt_apply.tcl)
 FINISH_KEY := $(call stage_key,$(ECO_VT_KEY),flow/final_report.tcl flow/floorplan/supply_rc.tcl)
 
-.PHONY: scan cts global_route route eco_repair eco eco_vt finish
+.PHONY: scan cts global_route route eco_vt finish
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 cts: $(STAMPS)/cts-$(CTS_KEY)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
-eco_repair: $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
-eco: $(STAMPS)/eco-$(ECO_KEY)
 eco_vt: $(STAMPS)/eco_vt-$(ECO_VT_KEY)
 finish: $(STAMPS)/finish-$(FINISH_KEY)
 
@@ -116,41 +105,15 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
-	rm -f $(STAMPS)/route-* $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_drt.sdc
-	touch $@
-
-# repair on the extracted routed wires; it reads the router's database and writes 5_4_eco_placed.odb
-$(STAMPS)/eco_repair-$(ECO_REPAIR_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
-	rm -f $(STAMPS)/eco_repair-* $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
-ifeq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_eco_ports
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-endif
-	touch $@
-
-# the repaired block routed again; it writes 5_route.odb, and 5_5_eco_routed.odb for the next stage
-$(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/eco_repair-$(ECO_REPAIR_KEY)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/eco_vt-* $(STAMPS)/finish-* $(RESULTS)/5_5_eco_routed.odb
-ifneq ($(filter SKIP_ECO=1,$(ECO_SETTINGS)),)
-	cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route_drt.sdc $(RESULTS)/5_route.sdc
-else
-	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) $(ECO_SETTINGS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
-endif
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_routed.odb
 	touch $@
 
-# threshold-voltage swaps on the routed block; it reads 5_5_eco_routed.odb and writes 5_route.odb
-# (an ECO stamp written before this stage existed left no 5_5_eco_routed.odb: 5_route.odb is then
-# still the ECO's routed block, and is copied first)
-$(STAMPS)/eco_vt-$(ECO_VT_KEY): | $(STAMPS)/eco-$(ECO_KEY)
+# threshold-voltage swaps on the router's database; it reads 5_5_eco_routed.odb, which stays as the
+# router wrote it when the stage runs again, and writes 5_route.odb
+$(STAMPS)/eco_vt-$(ECO_VT_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco_vt-* $(STAMPS)/finish-*
-	test -f $(RESULTS)/5_5_eco_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_5_eco_routed.odb
 	$(LAYOUT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
 	$(LAYOUT) run RUN_SCRIPT=flow/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_vt_apply
 	cp $(RESULTS)/5_6_eco_vt.odb $(RESULTS)/5_route.odb
@@ -166,7 +129,7 @@ $(STAMPS)/finish-$(FINISH_KEY): | $(STAMPS)/eco_vt-$(ECO_VT_KEY)
 # names a results folder with a global-route database 5_1_grt.odb, RC_SPEF the extraction of the
 # block that was routed from it, and RC_NAME the run in words for the generated files
 RC_REF ?= $(RESULTS)
-RC_SPEF ?= $(RC_REF)/5_4_eco_before.spef
+RC_SPEF ?= $(RC_REF)/5_6_eco_vt.spef
 RC_NAME ?= $(RC_REF)
 RC_WORK = $(WORK_HOME)/rc/$(FLOW_VARIANT)
 .PHONY: rc_calibration

@@ -126,21 +126,17 @@ the flow through global placement with `check_unconstrained` and the floorplan c
 on the placed database. It takes about 17 minutes on 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make cts`,
-`make global_route`, `make route`, `make eco_repair`, `make eco`, `make eco_vt` and `make finish` (GDS), and
+`make global_route`, `make route`, `make eco_vt` and `make finish` (GDS), and
 `make rc_calibration` and `make rc_check` (wire parasitics of the estimate against an extraction). Each stage saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes. `FLOW_VARIANT` in the
-environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). Two settings come from the
-environment and enter the stage keys:
+environment puts a run in a folder of its own (run 4 is `FLOW_VARIANT=run4`). `ROUTE_SETTINGS` in the
+environment enters the route stage's key and may set a pass limit for the router, e.g.
+`DETAILED_ROUTE_END_ITERATION=3` for a short run for the record. By default the router runs to its own
+limit (64 passes) or to zero markers.
 
-- `ROUTE_SETTINGS` may set a pass limit for the router, e.g. `DETAILED_ROUTE_END_ITERATION=3` for a short
-  run for the record. By default the router runs to its own limit (64 passes) or to zero markers.
-- `ECO_SETTINGS` defaults to `SKIP_ECO=1`: the router's database goes on as it is to `eco_vt`, and the
-  detailed router runs once. `ECO_SETTINGS=ECO_ROUTE_END_ITERATION=64` runs release 1.0's ECO instead, in
-  three sessions on the router's database: the port registers' clocks are set to the mean arrival on its
-  extraction (`flow/eco_ports.tcl` with `flow/port_clock.tcl`); slew, setup and hold are repaired with
-  the routed nets on their extracted wires and every other net on a placement estimate
-  (`flow/eco.tcl`, `flow/spef_subset.py`, `flow/eco_local.tcl`); and the repaired block is routed again
-  from no wires (`flow/eco_route.tcl`). The stage `eco_vt` (`flow/eco_vt.tcl`) mends the setup, hold and
+The router's database goes as it is to `eco_vt`, and the detailed router runs once. Release 1.0's ECO,
+  which repaired the routed block on its extraction and routed it again, is no longer in the flow; it
+  builds from its own commit, d63b9c0. The stage `eco_vt` (`flow/eco_vt.tcl`) mends the setup, hold and
   slew misses that the routed block still has, on its own extraction, by swapping cells between the
   kit's R, L and SL flavours, which share one layout, so that nothing is routed again (its log says
   so); a session of its own (`flow/eco_vt_apply.tcl`) makes the chosen swaps on the routed block as the
