@@ -9,7 +9,18 @@ namespace eval eco_local {
   variable fast_delay 11.0
   variable slow_delay 30.0
   variable max_chain 12
+  variable legalised 0
 }
+
+# insert_buffer -location legalises the new cell and stops the session with a floating-point
+# exception when no detailed placement has set the legaliser up, so each one that ends is noted
+proc eco_local::placed {command code result op} {
+  variable legalised
+  if {$code == 0} {
+    set legalised 1
+  }
+}
+trace add execution ::dpl::detailed_placement_cmd leave eco_local::placed
 
 proc eco_local::where {iterm} {
   lassign [$iterm getAvgXY] ok x y
@@ -118,6 +129,11 @@ proc eco_local::scan_across_gates {end start} {
 # buffers inserted.
 proc eco_local::hold_insert {plans} {
   variable hold_cell
+  variable legalised
+  if {!$legalised && [llength $plans] > 0} {
+    puts "eco hold: no detailed placement earlier in the session, one runs before the first insertion"
+    detailed_placement
+  }
   set inserted 0
   foreach plan $plans {
     lassign $plan name count

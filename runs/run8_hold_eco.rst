@@ -72,12 +72,54 @@ release run's global-route stage:
   a floating-point exception in the legaliser (``dpl::Opendp::pointOffMacro`` under
   ``rsz::Resizer::insertBufferPostProcess``), as ``insert_buffer -location`` legalises the new cell with
   a legaliser that has not been set up. In the stage, ``grt_legalise`` runs ``detailed_placement``
-  twice in each round before the step, so the legaliser is set up there; ``eco_local::hold_insert``
-  has no guard of its own, and any other caller needs a detailed placement first. Listed as a weakness
-  in this record.
+  twice in each round before the step, so the legaliser is set up there. ``eco_local::hold_insert``
+  had no guard of its own then; it has one now (below).
 - Second run, with ``detailed_placement`` first: after the first global routing (12 min 31 s, 1,422,001
   um), the plan held 1,278 SI pins across gates of the 13,823 endpoints under 30 ps (no hold repair had
   run, so the chains were up to 8 buffers long). The chains of the first five pins, 38 buffers, were
   inserted, legalised and routed incrementally: each of the 38 new nets had global-route guides (2 to 10
   each), and the five pins' hold slack, reported at SS and FF (the corners the session loads) after the routing, was +43.3 to
   +50.4 ps.
+
+The guard in ``eco_local::hold_insert``
+---------------------------------------
+
+``flow/eco_local.tcl`` notes every detailed placement that ends without error in the session (an
+execution trace on the legaliser's ``dpl::detailed_placement_cmd``), and ``eco_local::hold_insert`` runs
+``detailed_placement`` once before its first insertion when none has. In the global-route stage the
+legalisation of each round's setup repair comes first, so the guard adds nothing there.
+
+``hold_insert_guard.tcl`` shows it on release run 4's global-route database (5_1_grt.odb, copied to a
+build folder of its own), in a session at 4 threads: it times the block on global-route parasitics,
+plans the scan shift inputs across gates under 60 ps (the stage had left none under its 30 ps: 2,047
+planned of 25,012 endpoints under 60 ps) and inserts the first chain, 4 buffers at
+``u_front_end.u_frame_aligner.recent_word[6]`` SI:
+
+=====================================  ===============================  ==========================================
+eco_local.tcl                          detailed placement before        result
+=====================================  ===============================  ==========================================
+e1a0838, without the guard             none                             floating-point exception at the first buffer
+with the guard                         none                             the guard's placement (0.0 um moved), 4 buffers
+with the guard, ``PLACE_FIRST=1``      one, before the plan             no placement by the guard, 4 buffers
+=====================================  ===============================  ==========================================
+
+Without the guard::
+
+   guard test: inserting the chain of {{u_front_end.u_frame_aligner.recent_word[6]$_DFF_P_/SI} 4}
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&) in /usr/local/bin/openroad.bin
+    3# dpl::Opendp::legalCellPos(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+   ... Floating point exception ...
+
+With it::
+
+   eco hold: no detailed placement earlier in the session, one runs before the first insertion
+   total displacement          0.0 u
+   guard test: 4 buffers inserted, session still running
+
+A first form of the script read the tree's database (4_cts.odb) on placement estimates instead. There
+the insertion did not stop without the guard: ``insert_buffer -location`` left the 3 new cells off the
+site grid (``check_placement``: ``Site aligned check failed (3)``) and called no legaliser. Only the
+session on global-route parasitics reached the legaliser, as the global-route stage and the trial above
+do.
