@@ -1,19 +1,16 @@
-# Hold chains at scan shift inputs across clock gates, for the global-route stage's scan step
-# (flow/global_route_repair.tcl). The hold buffer delays are those of BUFx2_ASAP7_75t_R with one load
-# close by, taken from run 7's database on placement estimates: 11.2 to 11.4 ps at FF and 28.0 ps at
-# SS (setup, falling).
-
 namespace eval eco_local {
   variable hold_cell BUFx2_ASAP7_75t_R
-  # per hold buffer: hold gained at the fastest corner, setup lost at the slowest (ps)
+  # per hold buffer: hold gained at FF and setup lost at SS (ps), rounded from a BUFx2 with one
+  # load close by on run 7's placement estimates (11.2 to 11.4 ps and 28.0 ps)
   variable fast_delay 11.0
   variable slow_delay 30.0
   variable max_chain 12
   variable legalised 0
 }
 
-# insert_buffer -location legalises the new cell and stops the session with a floating-point
-# exception when no detailed placement has set the legaliser up, so each one that ends is noted
+# on global-route parasitics insert_buffer -location legalises the new cell, and stops the session
+# with a floating-point exception when no detailed placement has set the legaliser up, so each
+# detailed placement that ends is noted
 proc eco_local::placed {command code result op} {
   variable legalised
   if {$code == 0} {

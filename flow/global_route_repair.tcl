@@ -1,36 +1,11 @@
-# Global-route stage, after the first global routing (POST_GLOBAL_ROUTE_TCL): rounds of slew and
-# capacitance, setup, then hold repaired on global-route parasitics, with margins, each followed by
-# the legalisation and incremental routing of what it changed, until a round ends with all three met.
-#
-# Run 7's route stage left 471 slew pins (worst 821 ps) and -160.8 ps of setup at SS, where its
-# global-route stage had met both (runs/run7_route.rst). Two causes: the flow's stage repaired slew
-# before its last incremental routing and its timing repair, and nothing repaired slew after them;
-# and its estimate carried 9% less wire capacitance than the extraction over all nets and 16% less
-# over nets longer than 40 um. The estimate's per-layer values are now fitted to an extraction of
-# this design (flow/rc/layer_rc.tcl, read by flow/parasitics.tcl), the flow's own repairs here are
-# skipped (flow/global_route.tcl sets SKIP_INCREMENTAL_REPAIR) and this script makes them in order.
-#
-# Margins. After the fit, the extraction of the reference block over the estimate has a median of
-# 1.03 to 1.05 and a 95th percentile of 1.17 to 1.27 in capacitance on nets over 20 um, and 1.01 to
-# 1.02 and 1.17 to 1.23 in resistance (runs/rc_calibration.rst); slew grows with both, so slew and
-# capacitance are repaired 25% inside their limits. Long nets are buffered at ::rc_max_wire_length.
-# Setup is repaired 25 ps past zero at SS, about 2.5% of the period, for the estimate's remaining
-# error on a path's few long nets; hold 10 ps past zero at FF, where the routed block of run 7 missed
-# by 19.6 ps against 5 ps repaired here, and without taking setup slack under the setup margin, so
-# that the hold buffers on the row buffers' address and data inputs leave their setup room.
-#
-# The port registers' clock step (flow/port_clock.tcl) ran in the ECO on the routed block until
-# release 1.0, where moving its clock nets meant routing the block again. It now runs after the tree
-# (flow/post_cts.tcl), and the routed block's clocks class is measured as it comes out of the router.
-# Run here first, after global routing, it set the port registers within 20.9 ps of the mean, but the
-# resizer's next repair stopped with EST-0104 on the nets that it had made through the database
-# (run 8's second try, 5_1_grt.log).
-
 source flow/eco_common.tcl
 source flow/eco_local.tcl
 source flow/port_clock.tcl
 
-# (the flow sources this script inside a procedure, so its settings are global by name)
+# margins in % and ps, global by name as the flow sources this script inside a procedure
+# Slew and capacitance are repaired 25% inside their limits, as the extraction runs up to 1.27 times
+# the fitted estimate on long nets (95th percentile, runs/rc_calibration.rst). Setup 25 ps at SS, about
+# 2.5% of the period, covers the error left on a path's few long nets.
 set ::grt_slew_margin 25
 set ::grt_cap_margin 25
 set ::grt_setup_margin 25
@@ -125,10 +100,8 @@ grt_report "first routing"
 # global-route parasitics
 port_clock::report "global route"
 
-# The clock tree's cells stay where the tree put them. In run 8's first full try, the legalisation
-# after the first slew repair (3,391 buffers, cells moved up to 12.6 um) took hold at SS from -38.8
-# to -79.9 ps and at FF from -47.0 to -85.6 ps with no change to the tree's netlist: the moves
-# reached the clock buffers, and their wires were routed again.
+# The clock tree's cells are held where the tree put them. When legalisation moved them, their wires
+# were routed again and hold at SS fell from -38.8 to -79.9 ps (runs/run8_global_route.rst).
 set firm 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -143,10 +116,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global route: $firm clock tree cells held in place"
 
-# Output ports: repair_design leaves the nets from the output buffers to the ports as they are, and
-# in run 8's fifth try five of them ended the stage inside the slew margin (dec_word[6] at 326.9 ps:
-# a BUFx2 placed 125 um from its port). After the last repair, the buffer of each output port inside
-# the margin goes to BUFx6f of its flavour.
+# repair_design leaves the nets from the output buffers to the ports as they are, so the buffer of
+# each output port inside the margin goes to BUFx6f of its flavour
 proc grt_output_drivers {ports label} {
   set count 0
   foreach name $ports {
@@ -170,33 +141,17 @@ proc grt_output_drivers {ports label} {
   return $count
 }
 
-# Scan shift inputs across clock gates. Every hold miss of run 8's fifth try on the router's database
-# was on a scan shift input (SI) whose launching flop (or port) sits below another clock gate than the
-# capturing flop: 23 endpoints down to -40.1 ps at FF, six of them still under zero after the swaps of
-# flow/eco_vt.tcl (-27.6 ps, a capture clock 79 ps after the launch one on two gates of lanes 6 and
-# 8). Routing moved those paths more than others: over the SI endpoints within 80 ps of a miss, the
-# routed block's hold slack (sign-off's extraction) less this stage's (its report, from the written
-# database) was -28.5 ps at worst, -14.8 ps at the 1st percentile and -9.2 ps at the 5th on 2,141
-# endpoints across gates, and -16.6, -5.4 and -2.0 ps on 15,281 below one gate
-# (runs/run8_hold_eco.rst). A hold buffer cannot be added to the routed block on this machine: the
-# detailed router with the block's wires kept, or held as obstructions, went over 37 GB within its
-# first pass (same record). So each SI pin across gates under ::grt_scan_hold_margin at any corner
-# gets a chain of hold buffers at the pin (flow/eco_local.tcl), as long as the miss needs at the
-# fastest buffer delay. An SI pin's setup slack is most of the period, as the shift path is one flop's
-# output to the next flop's input, so the chains cost no setup. The margin, 30 ps, covers the worst
-# difference measured.
+# Routing moves hold on a scan shift input (SI) whose launch and capture sit below different clock
+# gates by up to 28.5 ps, and a hold buffer cannot be added to the routed block within this machine's
+# memory (runs/run8_hold_eco.rst). Each such pin under ::grt_scan_hold_margin at any corner gets a chain
+# of hold buffers here. The shift path is one flop to the next, so the chains cost no setup.
 proc grt_scan_hold {label} {
   set plans [eco_local::hold_plan $label $::grt_scan_hold_margin $::grt_setup_margin eco_local::scan_across_gates]
   set inserted [eco_local::hold_insert $plans]
   puts "global route $label: $inserted hold buffers at [llength $plans] scan shift inputs across clock gates under $::grt_scan_hold_margin ps"
 }
 
-# Rounds of slew and capacitance, setup, then hold, each followed by the legalisation and
-# incremental routing of what it changed, until the round ends with no slew pin inside the margin,
-# setup met at SS and hold met at every corner, at most five rounds. In run 8's fifth try the repairs
-# ran once each and the slew repair then ran alone for four rounds: it left 14 pins inside the margin
-# (5 of them output ports), and its legalisations moved registers whose clock wires were routed again,
-# which took hold at FF from -9.9 ps back to -31.8 ps on scan shift paths between gated branches.
+# rounds of slew and capacitance, setup and hold until all are met, at most five
 set round 0
 while {1} {
   incr round
@@ -204,6 +159,7 @@ while {1} {
   log_cmd repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100
   grt_legalise setup_$round
   grt_report "setup $round"
+  # the setup margin keeps hold buffers off the row buffers' address and data inputs, which need it
   log_cmd repair_timing -hold -hold_margin $::grt_hold_margin -setup_margin $::grt_setup_margin
   grt_scan_hold scan_hold_$round
   grt_legalise hold_$round
@@ -217,19 +173,18 @@ while {1} {
     break
   }
 }
-# The hold repair sizes cells down as well as buffering, and in run 8's sixth try its last round
-# left a slew pin over 320 ps behind the round's slew repair (369.7 ps at lambda_term[63] of lane 3).
-# When the rounds end by their limit with slew pins inside the margin, slew and capacitance are
-# repaired again, last, until none is left inside the margin (at most four passes).
+
+# The hold repair sizes cells down as well as buffering and can leave a slew miss behind the round's
+# slew repair, so slew and capacitance are repaired last while pins are left inside the margin.
 set last 0
 while {$left > 0 && $last < 4} {
   incr last
   grt_repair_design last_$last
   set left [lindex [grt_margin_pins last_$last] 0]
 }
-# The output ports' buffers last of all: a cell swapped outside the resizer's own moves leaves its
-# parasitics state inconsistent for the resizer's next repair (EST-0104 in run 8's seventh try, in
-# the setup repair after this step), so nothing is repaired after it.
+
+# The output ports' buffers go last of all. A cell swapped outside the resizer's own moves leaves its
+# parasitics inconsistent, and its next repair stops with EST-0104.
 if {[grt_output_drivers [lindex [grt_margin_pins outputs] 2] outputs] > 0} {
   grt_legalise outputs
   grt_report outputs

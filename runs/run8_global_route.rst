@@ -21,6 +21,9 @@ from 1.11, 1.16 and 1.15 (20 to 40, 40 to 80, 80 um and more) to 1.02, 1.04 and 
 from 0.93, 0.99 and 1.00 to 0.99, 1.03 and 1.03 in resistance; the placement estimate of signal nets
 from 1.28, 1.28 and 1.24 to 1.05, 1.05 and 1.01 in capacitance. The 95th percentile of a net's ratio
 stays at 1.17 to 1.27 in capacitance: that spread is what the stage's margins cover.
+Until run 8 the clock nets' placement estimate took M5's values (19.3 ohm/um), against the platform's
+51 ohm/um that would inflate the tree; the extraction of release 1.0 gives 32.2 ohm/um over clock nets of
+20 um and more, vias included, which the fit now uses.
 
 The stage's own repairs
 -----------------------

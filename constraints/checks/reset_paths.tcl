@@ -1,11 +1,5 @@
-# Timing paths from the reset pins in one mode, on a block's database with placement estimates at SS.
-# Usage (from the repository's root): SIGNOFF_MODE=func|shift SLOW_LIB_FILES="..." RESET_ODB=... \
-#   openroad -exit -no_splash constraints/checks/reset_paths.tcl
-# It prints the worst setup and hold path from core_rst_n and fabric_rst_n and the pins where their
-# propagation ends. On release 1.0's 6_final.odb (doc/design_review.rst, F4): in func one timing
-# endpoint each, the D input of the first register of the pin's reset synchronizer, and the data
-# input of the test_mode bypass multiplexer, where the case analysis on test_mode stops propagation;
-# in shift no path.
+# paths from the reset pins in one mode, on placement estimates at SS, run from the repository's root:
+# SIGNOFF_MODE=func|shift SLOW_LIB_FILES="..." RESET_ODB=... openroad -exit -no_splash constraints/checks/reset_paths.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }

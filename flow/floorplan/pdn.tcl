@@ -14,10 +14,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M5 straps at a third of the macro pitch (9.792 um, near the platform's own 11.88 um), phased so
 # that every row segment beside a macro starts with a strap pair; the 18 nm rails drop too much
-# over a longer open end. Each strap meets every rail through an M2-M5 via stack whose M3 and M4
-# pads block signal tracks: at a twelfth of the pitch (run 3) 4,000 of 11,010 routing markers sat
-# within 0.4 um of a strap, and at a sixth (run 4) still 1,963 of 7,979. The static drop was
-# 0.72% at a twelfth and 0.92% at a sixth, against 3% per rail
+# over a longer open end. Each strap's M2-M5 via stacks block M3 and M4 tracks, so denser straps
+# drew routing markers (runs/run4_route.rst)
 set core [[ord::get_db_block] getCoreArea]
 set macro_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
 set pitch [expr {$::env(FLOORPLAN_MACRO_PITCH) / 3}]

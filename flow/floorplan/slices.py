@@ -129,8 +129,7 @@ def assign(design, unit, registers):
         # each bit plane gets whole rows and every row of the slice holds registers, so that the
         # logic that they own can sit beside them at the block's density. Successive rows are
         # shifted by a third of the register pitch, since flops stacked at one x put their pins on
-        # the same M3 tracks (run 4, registers in every other row and aligned: 3,387 router
-        # markers in the syndrome slices against 1,454 in the rest of the core outside the slices)
+        # the same M3 tracks and drew router markers (runs/run6_route.rst)
         if len(band) < len(planes):
             sys.exit(f"slices: {unit} slice {index} has {len(band)} rows for {len(planes)} bit planes")
         plane_rows = [band[plane_index * len(band) // len(planes):(plane_index + 1) * len(band) // len(planes)]

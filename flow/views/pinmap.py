@@ -101,8 +101,8 @@ def main():
         func_entry = func.get(name, {})
         shift_entry = shift.get(name, {})
         clock = func_entry.get("clock")
-        # a port held constant in shift with no delay there (the resets since the constraints' change of
-        # a2f6fb8) keeps its func clock; any other port has the same clock in both modes
+        # a port held constant in shift with no delay there (the resets) keeps its func clock; any
+        # other port has the same clock in both modes
         held_in_shift = "constant" in shift_entry and "clock" not in shift_entry
         if clock not in func_clocks or (shift_entry.get("clock") != clock and not held_in_shift):
             sys.exit(f"pinmap: {name} is on clock {clock} in func and {shift_entry.get('clock')} in shift")
