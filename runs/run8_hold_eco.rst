@@ -118,8 +118,13 @@ With it::
    total displacement          0.0 u
    guard test: 4 buffers inserted, session still running
 
-A first form of the script read the tree's database (4_cts.odb) on placement estimates instead. There
-the insertion did not stop without the guard: ``insert_buffer -location`` left the 3 new cells off the
-site grid (``check_placement``: ``Site aligned check failed (3)``) and called no legaliser. Only the
-session on global-route parasitics reached the legaliser, as the global-route stage and the trial above
-do.
+``scan_hold_test.tcl`` itself, without its ``detailed_placement`` line and with the first chain only, on
+release run 4's 4_cts.odb (first global routing in the session, then the plan of 1,278 SI pins across
+gates of 13,823 endpoints under 30 ps, as in the trial above) stopped the same way with the copy of e1a0838
+(``Signal 8 received``, ``Floating point exception``), and with the guard printed its line, moved nothing
+(``total displacement 0.0 u``) and inserted the chain's 8 buffers (``T13 inserted 8``).
+
+A first form of ``hold_insert_guard.tcl`` read the tree's database (4_cts.odb) on placement estimates
+instead. There the insertion did not stop without the guard: ``insert_buffer -location`` left the 3 new
+cells off the site grid (``check_placement``: ``Site aligned check failed (3)``) and called no legaliser.
+Only the sessions on global-route parasitics reached the legaliser, as the global-route stage does.
