@@ -113,13 +113,50 @@ proc eco_local::clock_gate {pin} {
   return root
 }
 
+# The tap above the clock pin of the instance of PIN (flow/clock_tree.tcl names them *_tap_N): its
+# name, "root" where the clock's source comes first, or "port" for a pin that is a port of the block.
+proc eco_local::clock_tap {pin} {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+    return port
+  }
+  set net [[[$iterm getInst] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return root
+    }
+    if {[regexp {_tap_\d+$} [$driver getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
 # True for a scan shift input (SI) whose launching flop sits below another clock gate than its own
-# flop (or below none where its own has one, or the other way round).
+# flop (release run 4's criterion, which the scripts of runs/run8_hold_eco use)
 proc eco_local::scan_across_gates {end start} {
   if {![string match */SI [get_full_name $end]]} {
     return 0
   }
   return [expr {[clock_gate $end] ne [clock_gate $start]}]
+}
+
+# True for a scan shift input (SI) whose launching flop hangs below another tap than its own flop.
+proc eco_local::scan_across_taps {end start} {
+  if {![string match */SI [get_full_name $end]]} {
+    return 0
+  }
+  return [expr {[clock_tap $end] ne [clock_tap $start]}]
 }
 
 # Inserts the chains of a plan (eco_local::hold_plan), each at its pin; returns the number of

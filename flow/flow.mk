@@ -68,7 +68,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flo
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 SCAN_KEY := $(call stage_key,$(PLACE_KEY),flow/route.mk flow/parasitics.tcl flow/rc/layer_rc.tcl flow/scan/stitch.tcl)
-CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan/reorder.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/port_clock.tcl)
+CTS_KEY := $(call stage_key,$(SCAN_KEY),flow/cts.mk flow/cts.tcl flow/clock_tree.tcl flow/scan/reorder.tcl flow/port_clock.tcl)
 GLOBAL_ROUTE_KEY := $(call stage_key,$(CTS_KEY),flow/global_route.tcl flow/global_route_repair.tcl flow/global_route_report.tcl flow/eco_common.tcl flow/eco_local.tcl)
 # detailed routing runs to the router's own pass limit (64), as the flow sets it; a shorter run for
 # the record sets ROUTE_SETTINGS in the environment, e.g. DETAILED_ROUTE_END_ITERATION=3
@@ -95,7 +95,8 @@ $(STAMPS)/scan-$(SCAN_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/scan-$(SCAN_KEY)
 	rm -f $(STAMPS)/cts-* $(STAMPS)/*route-* $(STAMPS)/finish-*
-	$(LAYOUT) do-4_1_cts do-4_cts
+	$(LAYOUT) run RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(LAYOUT) do-4_cts
 	touch $@
 
 $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): | $(STAMPS)/cts-$(CTS_KEY)

@@ -96,7 +96,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "first routing"
 
-# the port registers' clocks were set after the tree (flow/post_cts.tcl); measured here on
+# the port registers' clocks were set after the tree (flow/cts.tcl); measured here on
 # global-route parasitics
 port_clock::report "global route"
 
@@ -141,14 +141,16 @@ proc grt_output_drivers {ports label} {
   return $count
 }
 
-# Routing moves hold on a scan shift input (SI) whose launch and capture sit below different clock
-# gates by up to 28.5 ps, and a hold buffer cannot be added to the routed block within this machine's
-# memory (runs/run8_hold_eco.rst). Each such pin under ::grt_scan_hold_margin at any corner gets a chain
-# of hold buffers here. The shift path is one flop to the next, so the chains cost no setup.
+# Routing took up to 24 ps of hold from scan shift inputs (SI) whose launch and capture part high in
+# release run 4's tree, 19 ps of it in the clock, and up to 19 ps from those below one gate, 10 ps in the
+# clock (runs/scan_hold_movement.rst). A hold buffer cannot be added to the routed block within this
+# machine's memory (runs/run8_hold_eco.rst), so each SI pin whose flops hang below different taps gets a
+# chain of hold buffers here under ::grt_scan_hold_margin at any corner. Below one tap the hold repair's
+# own margin applies. The shift path is one flop to the next, so the chains cost no setup.
 proc grt_scan_hold {label} {
-  set plans [eco_local::hold_plan $label $::grt_scan_hold_margin $::grt_setup_margin eco_local::scan_across_gates]
+  set plans [eco_local::hold_plan $label $::grt_scan_hold_margin $::grt_setup_margin eco_local::scan_across_taps]
   set inserted [eco_local::hold_insert $plans]
-  puts "global route $label: $inserted hold buffers at [llength $plans] scan shift inputs across clock gates under $::grt_scan_hold_margin ps"
+  puts "global route $label: $inserted hold buffers at [llength $plans] scan shift inputs across taps under $::grt_scan_hold_margin ps"
 }
 
 # rounds of slew and capacitance, setup and hold until all are met, at most five

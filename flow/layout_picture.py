@@ -14,7 +14,7 @@ MARGIN = 2.0
 STRAP_LAYERS = ("M8", "M9")
 SLICES = 16
 
-CLOCK_TREE = re.compile(r"^(clkbuf|clkload|delaybuf|clock_balance_buf|row_buffer_clock_buf)")
+CLOCK_TREE = re.compile(r"^((core|fabric)_clk_(root|h\d+|tap|leaf|macro|delay)_|port_clock_)")
 BUFFERS = re.compile(r"^(hold|wire|load_slew|rebuffer|input|output|scan_in_buffer|scan_out_buffer)\d+$")
 SYNDROME_SLICE = re.compile(r"^u_decoder_core\.u_syndrome_array\.g_slice\\?\[(\d+)\\?\]\.")
 LANE_SLICE = re.compile(r"^u_back_end\.g_lane\\?\[(\d+)\\?\]\.")

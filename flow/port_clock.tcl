@@ -169,13 +169,16 @@ proc port_clock::delay {register count touched_var} {
 }
 
 # the clock gate above a clock net, through buffers only; NULL for a net that buffers alone join to
-# the clock port, and "other" for one behind any other cell
+# the clock port, and "other" for one behind any other cell or on another clock
 proc port_clock::gate_above {net} {
+  variable clock
   while {1} {
     set driver [driver $net]
     if {$driver eq "NULL"} {
-      if {[llength [$net getBTerms]] > 0} {
-        return NULL
+      foreach port [$net getBTerms] {
+        if {[$port getName] eq $clock} {
+          return NULL
+        }
       }
       return other
     }

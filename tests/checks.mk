@@ -6,6 +6,8 @@ SLICES_OUTLINE ?= $(RESULTS)/outline.mk
 UTILIZATION_ODB ?= $(RESULTS)/2_floorplan.odb
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+# the flow's calibrated wire estimate, for a database without extraction
+CLOCK_RC ?= flow/parasitics.tcl
 VT_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.csv
@@ -21,7 +23,7 @@ check-utilization:
 # the flow's corners, libraries and constraints come from its own run target
 check-clock:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=tests/layout/clock.tcl RUN_LOG_NAME_STEM=check_clock \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF)
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_RC=$(CLOCK_RC)
 
 check-vt:
 	python3 tests/layout/vt_share.py $(VT_NETLIST)

@@ -1,10 +1,8 @@
-# Each chain keeps its flops but is reordered once the tree is built. Flops on one leaf net stay
-# together, and the leaves follow each other from the latest clock to the earliest, in steps of
-# 10 ps, so that a shift path rarely captures on a clock later than the one that launched it.
-# Ordered by placement alone, the shift paths met leaves up to 140 ps apart and took most of the
-# hold buffers.
+# Each chain keeps its flops and is reordered along the built tree. The leaves come in the order of
+# a walk down the tree that visits the later branch first at every fork, so that consecutive flops
+# share their deepest tree net and a shift path crosses to a leaf whose clock is rarely later than
+# its own. Inside a leaf the flops follow a nearest-neighbour path.
 set block [ord::get_db_block]
-set latency_step 10e-12
 
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
@@ -15,13 +13,54 @@ proc scan_successor {net} {
   return NULL
 }
 
-proc clock_arrival {inst} {
-  set vertex [lindex [[get_pins "[$inst getName]/CLK"] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    error "no clock arrival at [$inst getName]/CLK"
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [[$inst findITerm GCLK] getNet]
   }
-  return [$path arrival]
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return NULL
+}
+
+proc pin_arrival {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# mean clock arrival under a net, and the leaf nets below it in walk order
+proc walk {net} {
+  set branches {}
+  set sum 0.0
+  set count 0
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [tree_output [$iterm getInst]]
+    if {$output ne "NULL"} {
+      lassign [walk $output] mean leaves weight
+      if {$weight > 0} {
+        lappend branches [list $mean $leaves]
+        set sum [expr {$sum + $mean * $weight}]
+        incr count $weight
+      }
+    } else {
+      set sum [expr {$sum + [pin_arrival $iterm]}]
+      incr count
+      incr direct
+    }
+  }
+  set leaves {}
+  if {$direct > 0} {
+    set leaves [list $net]
+  }
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    set leaves [concat $leaves [lindex $branch 1]]
+  }
+  return [list [expr {$count > 0 ? $sum / $count : 0.0}] $leaves $count]
 }
 
 # chains as stitched
@@ -43,31 +82,47 @@ if {[llength $chains] != 9} {
   error "found [llength $chains] scan chains, expected 9"
 }
 
-# reorder by leaf and latency
+# leaf rank in walk order
 report_worst_slack -max
+set rank [dict create]
+foreach clock {core_clk fabric_clk} {
+  lassign [walk [[$block findBTerm $clock] getNet]] mean leaves
+  foreach leaf $leaves {
+    dict set rank [$leaf getName] [dict size $rank]
+  }
+}
+
 set reordered {}
 foreach order $chains {
-  set leaves [dict create]
-  set position 0
+  set by_leaf [dict create]
   foreach flop $order {
-    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $flop $position [clock_arrival $flop]]
-    incr position
-  }
-  set keyed {}
-  dict for {leaf members} $leaves {
-    set arrival 0.0
-    set place 0.0
-    foreach member $members {
-      set arrival [expr {$arrival + [lindex $member 2]}]
-      set place [expr {$place + [lindex $member 1]}]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $rank $leaf]} {
+      error "[$flop getName] is on clock net $leaf, which the tree walk did not reach"
     }
-    set step [expr {int(floor($arrival / [llength $members] / $latency_step))}]
-    lappend keyed [list [expr {-$step}] [expr {$place / [llength $members]}] $members]
+    dict lappend by_leaf [dict get $rank $leaf] $flop
   }
   set new_order {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    foreach member [lindex $entry 2] {
-      lappend new_order [lindex $member 0]
+  lassign [[lindex $order 0] getLocation] last_x last_y
+  foreach leaf [lsort -integer [dict keys $by_leaf]] {
+    set left [dict get $by_leaf $leaf]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach flop $left {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend new_order $flop
+      lassign [$flop getLocation] last_x last_y
     }
   }
 

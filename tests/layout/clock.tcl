@@ -43,6 +43,9 @@ set ::clock_tree_built 1
 if {[catch {
   read_sdc [readable [setting SDC_FILE]]
   source [readable [file join [setting PLATFORM_DIR] setRC.tcl]]
+  if {[info exists ::env(CLOCK_RC)] && $::env(CLOCK_RC) ne ""} {
+    source [readable $::env(CLOCK_RC)]
+  }
 } message]} {
   fail "cannot read the constraints: $message"
 }
@@ -79,27 +82,44 @@ if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] of [llength $sinks] register clock pins have no clock, first [lindex $unclocked 0]"
 }
 
-# the tree, cell by cell from the clock port
+# the tree, cell by cell from the clock port: delay cells are the two smallest buffer kinds
+proc kind {master} {
+  if {[string match ICG* $master]} {
+    return gates
+  }
+  if {[regexp {^(INV|CKINV)} $master]} {
+    return inverters
+  }
+  if {[regexp {^(HB|BUFx2_)} $master]} {
+    return delays
+  }
+  return buffers
+}
+
 proc tree {net depth} {
-  set cells 0
+  set counts [dict create buffers 0 inverters 0 gates 0 delays 0]
   set deepest $depth
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isClocked]} {
       continue
     }
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
       continue
     }
+    dict incr counts [kind $master]
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lassign [tree [$output getNet] [expr {$depth + 1}]] below level
-        incr cells [expr {$below + 1}]
+        dict for {name number} $below {
+          dict incr counts $name $number
+        }
         set deepest [expr {max($deepest, $level)}]
       }
     }
   }
-  return [list $cells $deepest]
+  return [list $counts $deepest]
 }
 
 set figures {}
@@ -114,7 +134,8 @@ foreach clock {core_clk fabric_clk} {
       incr direct
     }
   }
-  lassign [tree [$port getNet] 0] cells depth
+  lassign [tree [$port getNet] 0] counts depth
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
   set registers [llength [all_registers -clock $clock -clock_pins]]
   if {$registers == 0} {
     fail "no register is clocked by $clock"
@@ -138,7 +159,9 @@ foreach clock {core_clk fabric_clk} {
     }
     lappend parts [format "%s insertion %.0f to %.0f ps skew %.0f ps" $corner $latency_min $latency_max $skew]
   }
-  lappend figures "$clock $registers sinks, $cells tree cells $depth deep, [join $parts {, }]"
+  set kinds [format "%d buffers, %d inverters, %d clock gates, %d delay cells" \
+    [dict get $counts buffers] [dict get $counts inverters] [dict get $counts gates] [dict get $counts delays]]
+  lappend figures "$clock $registers sinks, $cells tree cells ($kinds) $depth deep, [join $parts {, }]"
 }
 
 puts "PASS clock: [join $figures {; }] ($parasitics)"
