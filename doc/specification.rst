@@ -314,6 +314,120 @@ Signals crossing between the clocks are the request and acknowledge of the contr
 state of each domain, each through a two-flop synchronizer. The held request and response fields are
 sampled only after the handshake shows them stable, and every crossing path is bounded at 1.0 ns.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` reaches 17,375 register clock pins and the four SRAM clock pins. 14,229 of the registers sit
+behind 155 clock gates, so the gates decide the shape of the tree. Each gate's registers are split into leaf
+groups, and every group gets its own copy of the gate, placed at the group's centre and joined to the
+original gate's enable and test-enable nets. Gated and ungated registers then hang at the same depth, and
+no branch needs delay to match a deeper one.
+
+.. list-table:: ``core_clk`` sinks by unit (synthesized netlist of ff4bdb0)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Unit
+     - Registers
+     - Gated
+     - Gates
+   * - correction lanes (16)
+     - 7,696
+     - 6,576
+     - 48
+   * - syndrome array
+     - 4,096
+     - 4,096
+     - 32
+   * - latency line
+     - 1,226
+     - 0
+     - 0
+   * - buffer ports
+     - 928
+     - 912
+     - 7
+   * - key solver
+     - 897
+     - 847
+     - 26
+   * - match units (4)
+     - 680
+     - 640
+     - 24
+   * - root counter
+     - 541
+     - 530
+     - 7
+   * - frame aligner
+     - 439
+     - 248
+     - 1
+   * - register file, trigger sequencer, control plane
+     - 374
+     - 202
+     - 9
+   * - descrambler, line input, output stage
+     - 498
+     - 178
+     - 1
+   * - SRAM clock pins
+     - 4
+     - 0
+     - 0
+
+The tree has seven cells from the pin to a register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Cell
+     - Placement and load
+   * - root
+     - BUFx16f
+     - At the ``core_clk`` pin in the middle of the south edge. Its net runs 70 um north through the
+       channel between SRAM2 and SRAM3 to the core's centre.
+   * - trunk 0 to 3
+     - BUFx16f
+     - One at the core's centre, then one at the centre of each half of its region, splitting the longer
+       side: west and east (67.6 um away), south and north (33.9 um), west and east again (33.8 um). The
+       last level has eight buffers, one for each region of 67.6 x 67.8 um, so every register's path
+       crosses the same trunk lengths.
+   * - tap
+     - BUFx12
+     - At the centre of a group of at most ten leaf drivers of one region (about 90 taps).
+   * - leaf driver
+     - ICGx4 (gated), BUFx8 (ungated), BUFx12 (SRAM)
+     - At the centre of its leaf group. A group's load, 0.46 fF for each register clock pin plus an
+       estimate of its wire at 0.17 fF/um, stays under 22 fF, and neither side of the group exceeds
+       30 um. That is about 30 registers, and keeps the leaf slew well under the specification's clock
+       slew limit of 60 ps. Each SRAM clock pin (25 fF) has a buffer of its own 3 um out from the pin.
+
+A gate whose registers span the block, such as the buffer ports' early write gate (136 registers from x 41
+to 144 um), gets up to a dozen copies. Gates with fewer registers than one group keep their single cell.
+The enable of every copy meets its clock one leaf stage (about 50 ps at SS) earlier than the registers'
+clock, which timing repair covers on the enable nets.
+
+Early branches are delayed with BUFx2 cells (about 20 ps each at SS), first at the taps and then at the
+leaf drivers, towards the 90th percentile of the branch means, only where a whole cell fits. The expected
+insertion delay at SS on the calibrated placement estimate is about 325 to 360 ps, 90 ps from the pin to
+the trunk's centre, 135 ps through the trunk, 60 ps through the tap and 55 ps through the leaf driver and
+its wire. The spread over all registers is about 40 ps before on-chip variation, and the port registers lie
+within 20 ps of their mean before any correction. The tree has about 1,250 cells: 1,040 buffers and gates
+and some 250 delay cells. The port registers' step (``flow/port_clock.tcl``) then moves any port register
+more than 20 ps from the mean of the port registers.
+
+``fabric_clk`` clocks 126 registers of the control interface near the north edge. A BUFx16f at its pin
+drives eight leaf buffers directly.
+
+Each scan chain keeps its flops and follows the built tree. The leaves come in the order of a walk down the
+tree that takes the later branch first at every fork, so that consecutive flops share their deepest tree
+net, and the flops of a leaf follow a nearest-neighbour path. A shift path that crosses from one clock gate's
+leaf to another's gets hold buffers at global route when its hold slack at any corner is under 30 ps, which
+covers the movement of such paths' hold slack between global route and the routed block.
+
 Resets
 ------
 
