@@ -1,27 +1,27 @@
-# The stock report reads the extracted parasitics for the first corner only, which leaves the fast
-# corner's hold on estimates, so each corner reads them again before its slack is reported.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# After the stock report, 6_final.odb is timed on 6_final.spef at each corner in a session of its own
+# (flow/eco_common.tcl): slack per corner in 6_corners.rpt, each corner's worst paths, and the slack of
+# every endpoint in RESULTS_DIR/6_final_slack_CORNER.tsv.
+source flow/eco_common.tcl
 
-# slack per corner in ps; the timer's own figures are in seconds
-set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
-puts $report "corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps"
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  set figures {}
-  foreach {kind path} {worst max total max worst min total min} {
-    if {$kind eq "worst"} {
-      lappend figures [expr {[sta::worst_slack_scene $scene $path] * 1e12}]
-    } else {
-      lappend figures [expr {[sta::total_negative_slack_scene_cmd $scene $path] * 1e12}]
-    }
-  }
+if {[info exists ::env(CORNER_SESSION)]} {
+  eco_corner_load 6_final.odb
+  set corner $::env(CORNER_SESSION)
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  eco_corner_constraints {read_spef $::env(RESULTS_DIR)/6_final.spef}
+
+  # slack in ps
+  set figures [eco_write_slack $::env(RESULTS_DIR)/6_final_slack_$corner.tsv]
+  set report [open $::env(REPORTS_DIR)/6_corners.rpt a]
   puts $report [format "%s %.1f %.1f %.1f %.1f" $corner {*}$figures]
-}
-close $report
+  close $report
 
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay max -scenes $corner -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/6_setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/6_hold_$corner.rpt
+  report_checks -path_delay max -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/6_setup_$corner.rpt
+  report_checks -path_delay min -fields {slew capacitance fanout} > $::env(REPORTS_DIR)/6_hold_$corner.rpt
+} else {
+  set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
+  puts $report "corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps"
+  close $report
+  foreach corner $::env(CORNERS) {
+    eco_corner_session flow/final_report.tcl $corner
+  }
 }
