@@ -15,7 +15,7 @@ proc eco_constraints {} {
 # The timing sessions read each corner as sign-off does, in an openroad session of its own. With
 # several corners loaded, the port budgets take one reference register for all of them (the one
 # nearest the mean arrival at every corner at once), and the fast corner's cells are mapped onto the
-# slow library's, which the fast RVT XOR2, XNOR2 and HAxp5 do not fit (they have an A to Y arc more).
+# slow library's, which the fast RVT XOR2, XNOR2 and HAxp5 do not fit (an arc more from each input).
 # On release run 4's block, the first moved port paths by up to 1.7 ps, and the second made 5,281
 # register paths at FF read better in hold than sign-off, by up to 6.2 ps (runs/flow_timing.rst).
 
