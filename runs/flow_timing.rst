@@ -132,6 +132,13 @@ finishing report, one corner a session  SS      0                    0.001      
                                         FF      0                    0.001
 ======================================  ======  ===================  ============  ==================================
 
+On inputs it cannot use, ``flow_timing.py`` fails: release run 4's own results folder (written before
+the flow kept slack lists), a sign-off folder without its FF record, and a record cut short::
+
+   FAIL flow_timing: cannot read <release build>/porpoise_fec/results/asap7/porpoise_fec/base/6_final_slack_slow.tsv: No such file or directory
+   FAIL flow_timing: cannot read <copy>/timing/func/FF/sta.tsv: No such file or directory
+   FAIL flow_timing: <copy>/timing/func/FF/sta.tsv does not end as a finished session's does
+
 The ``eco_vt`` rows time ``5_5_eco_routed.odb`` with release run 4's 602 swaps; the new sessions made
 no swap there (setup +10.8 ps at SS and hold +3.1 ps at FF, above the 10 ps and 3 ps margins). The
 old session also timed 17,534 endpoints that sign-off holds constant (scan_en to the scan flops' SE
