@@ -1,5 +1,5 @@
 # units are ps and fF
-# SIGNOFF_MODE selects func or shift, and the flow runs func with scan_en and test_mode free
+# SIGNOFF_MODE selects func or shift; the flow's repair sessions leave it unset (scan_en and test_mode free) and its timing sessions set func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } else {

@@ -91,6 +91,9 @@ proc grt_margin_pins {label} {
 
 # constraints as the repair sessions read them (the port registers' arrivals come from the
 # constraints' own procedures)
+# the port budgets' reference registers are chosen when the constraints are read, so the wires are
+# estimated first (runs/flow_timing.rst)
+estimate_parasitics -global_routing
 eco_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

@@ -12,7 +12,7 @@ VT_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.csv
 
-.PHONY: check-slices check-utilization check-clock check-vt check-scan
+.PHONY: check-slices check-utilization check-clock check-vt check-scan check-flow-timing
 
 check-slices:
 	$(OPENROAD_PYTHON) tests/layout/slices.py $(SLICES_ODB) $(SLICES_TABLE) $(SLICES_OUTLINE)
@@ -24,6 +24,10 @@ check-utilization:
 check-clock:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=tests/layout/clock.tcl RUN_LOG_NAME_STEM=check_clock \
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_RC=$(CLOCK_RC)
+
+# the flow's own slack against sign-off's on the worst endpoints
+check-flow-timing:
+	python3 tests/layout/flow_timing.py $(RESULTS) $(SIGNOFF_OUT)
 
 check-vt:
 	python3 tests/layout/vt_share.py $(VT_NETLIST)
@@ -38,7 +42,7 @@ check-scan:
 SIGNOFF_OUT ?= build/signoff/full
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = xcheck check-slices check-utilization check-clock check-vt check-scan views
+OWN_CHECKS = xcheck check-slices check-utilization check-clock check-vt check-scan check-flow-timing views
 
 .PHONY: signoff
 signoff: finish layout_picture
