@@ -376,57 +376,94 @@ no branch needs delay to match a deeper one.
      - 0
      - 0
 
-The tree has seven cells from the pin to a register:
+Every cell of the tree is LVT. From the pin to a register there are eight cells, and delay cells may add
+two more:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 16 20 64
 
    * - Level
      - Cell
      - Placement and load
    * - root
      - BUFx16f
-     - At the ``core_clk`` pin in the middle of the south edge. Its net runs 70 um north through the
-       channel between SRAM2 and SRAM3 to the core's centre.
-   * - trunk 0 to 3
+     - At the ``core_clk`` pin in the middle of the south edge (x 142.7 um). Its net runs 70 um north
+       through the channel between SRAM2 and SRAM3 to the core's centre.
+   * - trunk 0 to 4
      - BUFx16f
      - One at the core's centre, then one at the centre of each half of its region, splitting the longer
-       side: west and east (67.6 um away), south and north (33.9 um), west and east again (33.8 um). The
-       last level has eight buffers, one for each region of 67.6 x 67.8 um, so every register's path
-       crosses the same trunk lengths.
+       side: west and east (67.6 um away), south and north (33.9 um), west and east (33.8 um), south and
+       north (16.9 um). The last level has sixteen buffers, one for each region of 67.6 x 33.9 um, and
+       every register's path crosses the same trunk lengths.
    * - tap
-     - BUFx12
-     - At the centre of a group of at most ten leaf drivers of one region (about 90 taps).
+     - BUFx16f
+     - At the centre of a group of leaf drivers of one region whose load, 2.13 fF for each gate's clock
+       pin plus an estimate of the wire at 0.17 fF/um, stays under 40 fF, no side over 30 um.
    * - leaf driver
-     - ICGx4 (gated), BUFx8 (ungated), BUFx12 (SRAM)
-     - At the centre of its leaf group. A group's load, 0.46 fF for each register clock pin plus an
-       estimate of its wire at 0.17 fF/um, stays under 22 fF, and neither side of the group exceeds
-       30 um. That is about 30 registers, and keeps the leaf slew well under the specification's clock
-       slew limit of 60 ps. Each SRAM clock pin (25 fF) has a buffer of its own 3 um out from the pin.
+     - ICGx5 (gated), BUFx12 (ungated and SRAM)
+     - At the centre of its leaf group, whose load, 0.46 fF for each register clock pin plus its wire,
+       stays under 16 fF, no side over 30 um (about 20 registers). Each SRAM clock pin (25 fF) has a buffer
+       of its own 3 um out from the pin.
+
+The SRAMs stand at x 63.5, 92.9, 122.3 and 151.6 um, 16.7 um wide and 84 um tall from the south core edge,
+with channels of 12.7 um between them. The core's centre (137.4, 69.9 um) and five more trunk points of
+the south half lie on an SRAM, and the legaliser moves those buffers to the nearest free site, up to 12 um
+(the west trunk-1 buffer goes from x 69.8 to 61.4 um). The delay cells below even out what that costs.
 
 A gate whose registers span the block, such as the buffer ports' early write gate (136 registers from x 41
-to 144 um), gets up to a dozen copies. Gates with fewer registers than one group keep their single cell.
-The enable of every copy meets its clock one leaf stage (about 50 ps at SS) earlier than the registers'
-clock, which timing repair covers on the enable nets.
+to 144 um), gets a dozen copies, and its enable net reaches every copy. A copy's clock arrives one leaf
+stage (about 45 ps at SS) before its registers' clock, and the gate's enable setup at SS is 50 to 70 ps,
+against 5 to 25 ps for a register, so the clock-gating checks need about 100 ps more slack than a path
+between registers. Timing repair after the tree meets them on the placement estimate.
 
-Early branches are delayed with BUFx2 cells (about 20 ps each at SS), first at the taps and then at the
-leaf drivers, towards the 90th percentile of the branch means, only where a whole cell fits. The expected
-insertion delay at SS on the calibrated placement estimate is about 325 to 360 ps, 90 ps from the pin to
-the trunk's centre, 135 ps through the trunk, 60 ps through the tap and 55 ps through the leaf driver and
-its wire. The spread over all registers is about 40 ps before on-chip variation, and the port registers lie
-within 20 ps of their mean before any correction. The tree has about 1,250 cells: 1,040 buffers and gates
-and some 250 delay cells. The port registers' step (``flow/port_clock.tcl``) then moves any port register
-more than 20 ps from the mean of the port registers.
+Early branches are delayed with BUFx2 cells (20 to 25 ps each at SS), first at the taps and then at the
+leaf drivers, towards the 90th percentile of the branch means, only where a whole cell fits. Branches above
+that percentile keep their arrival.
+
+The tree's own figures on release run 4's placement, on the calibrated placement estimate, are the design
+values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - SS
+     - FF
+   * - insertion delay, all register clock pins
+     - 277 to 368 ps
+     - 177 to 241 ps
+   * - root and its wire, trunk 0 to 4, tap, leaf driver (one path)
+     - 54, 40 to 51 a level, 35 to 45, 30 to 50 ps
+     -
+   * - port registers from their mean
+     - 18.9 ps
+     -
+   * - register clock pin slew, worst (TT 36.1 ps)
+     - 52.3 ps
+     - 29.1 ps
+
+The insertion range is taken with the early derate on the earliest pin and the late derate on the latest,
+so 10% of the insertion delay is on-chip variation. The port budgets of the constraints count from the
+mean clock arrival at the port registers, so the insertion delay does not enter them; what matters at the
+ports is each port register's distance from that mean, which the specification bounds at 50 ps. The port
+registers' step (``flow/port_clock.tcl``) moves any port register more than 20 ps from that mean.
+
+The tree has 1,485 cells: 371 buffers, 918 clock gates (155 gates and 763 copies) and 196 delay cells.
 
 ``fabric_clk`` clocks 126 registers of the control interface near the north edge. A BUFx16f at its pin
-drives eight leaf buffers directly.
+drives a trunk of one halving over the registers' own extent, taps and ten leaf buffers (17 cells, insertion
+153 to 194 ps at SS).
 
-Each scan chain keeps its flops and follows the built tree. The leaves come in the order of a walk down the
-tree that takes the later branch first at every fork, so that consecutive flops share their deepest tree
-net, and the flops of a leaf follow a nearest-neighbour path. A shift path that crosses from one clock gate's
-leaf to another's gets hold buffers at global route when its hold slack at any corner is under 30 ps, which
-covers the movement of such paths' hold slack between global route and the routed block.
+The scan chains are split by clock (Scan). Each chain keeps its flops and follows the built tree. The
+leaves come in the order of a walk down the tree that takes the later branch first at every fork, so that
+consecutive flops share their deepest tree net, and the flops of a leaf follow a nearest-neighbour path.
+Inside one tap the shift paths then go from a later leaf to an earlier one. Where a chain leaves one tap
+for another, the capturing leaf can be the later one, and such a shift path gets hold buffers at global
+route when its hold slack at any corner is under 30 ps, which covers the movement of hold slack between
+global route and the routed block measured on release run 4 for paths that part high in the tree. Shift
+paths below one tap are left to the 10 ps margin of the hold repair.
 
 Resets
 ------

@@ -1,16 +1,18 @@
 namespace eval clock_tree {
   variable register_masters {^(SDF|DFF|DHL|DLL)}
-  variable gate_cell ICGx4_ASAP7_75t_L
-  variable leaf_cell BUFx8_ASAP7_75t_L
+  variable gate_cell ICGx5_ASAP7_75t_L
+  variable leaf_cell BUFx12_ASAP7_75t_L
   variable macro_cell BUFx12_ASAP7_75t_L
-  variable tap_cell BUFx12_ASAP7_75t_L
+  variable tap_cell BUFx16f_ASAP7_75t_L
   variable trunk_cell BUFx16f_ASAP7_75t_L
   variable delay_cell BUFx2_ASAP7_75t_L
-  variable leaf_load 22.0
+  variable leaf_load 16.0
   variable leaf_span 30.0
-  variable pin_cap 0.46
+  variable register_pin 0.46
+  variable tap_load 40.0
+  variable tap_span 30.0
+  variable gate_pin 2.13
   variable wire_cap 0.17
-  variable tap_fanout 10
   variable count 0
 }
 
@@ -84,9 +86,8 @@ proc clock_tree::split {items groups} {
     [split [lrange $sorted $cut end] [expr {$groups - $left}]]]
 }
 
-# a leaf's load: clock pins and an estimate of the Steiner wire over them
-proc clock_tree::load {items} {
-  variable pin_cap
+# load of a group of clock pins: the pins and an estimate of the Steiner wire over them
+proc clock_tree::load {items pin_cap} {
   variable wire_cap
   lassign [span $items] dx dy
   set n [llength $items]
@@ -95,14 +96,14 @@ proc clock_tree::load {items} {
 }
 
 # groups whose load stays under LIMIT fF and whose sides stay under SPAN um
-proc clock_tree::cluster {items limit span} {
+proc clock_tree::cluster {items pin_cap limit span} {
   set groups [list $items]
   set result {}
   while {[llength $groups] > 0} {
     set group [lindex $groups 0]
     set groups [lrange $groups 1 end]
     lassign [span $group] dx dy
-    set pieces [expr {max(int(ceil([load $group] / $limit)), max($dx, $dy) > $span ? 2 : 1)}]
+    set pieces [expr {max(int(ceil([load $group $pin_cap] / $limit)), max($dx, $dy) > $span ? 2 : 1)}]
     if {[llength $group] > 1 && $pieces > 1} {
       set groups [concat [split $group $pieces] $groups]
     } else {
@@ -190,6 +191,7 @@ proc clock_tree::leaves {root prefix} {
   variable macro_cell
   variable leaf_load
   variable leaf_span
+  variable register_pin
   lassign [sinks $root] free macros gates
   set drivers {}
 
@@ -197,7 +199,7 @@ proc clock_tree::leaves {root prefix} {
   dict for {gate registers} $gates {
     $gate swapMaster [[ord::get_db] findMaster $gate_cell]
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    set groups [cluster $registers $leaf_load $leaf_span]
+    set groups [cluster $registers $register_pin $leaf_load $leaf_span]
     set index 0
     foreach group $groups {
       lassign [centroid $group] x y
@@ -225,7 +227,7 @@ proc clock_tree::leaves {root prefix} {
     }
   }
 
-  foreach group [cluster $free $leaf_load $leaf_span] {
+  foreach group [cluster $free $register_pin $leaf_load $leaf_span] {
     lassign [centroid $group] x y
     foreach item $group {
       [lindex $item 2] disconnect
@@ -260,7 +262,9 @@ proc clock_tree::leaves {root prefix} {
 proc clock_tree::trunk {drivers box splits prefix level} {
   variable trunk_cell
   variable tap_cell
-  variable tap_fanout
+  variable tap_load
+  variable tap_span
+  variable gate_pin
   lassign $box x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
@@ -270,7 +274,7 @@ proc clock_tree::trunk {drivers box splits prefix level} {
   set net [new_net ${prefix}_h${level}_[incr ::clock_tree::count]_in]
   lassign [buffer $trunk_cell ${prefix}_h$level $x $y $net] inst output
   if {$splits == 0} {
-    foreach group [split $drivers [expr {int(ceil(double([llength $drivers]) / $tap_fanout))}]] {
+    foreach group [cluster $drivers $gate_pin $tap_load $tap_span] {
       lassign [centroid $group] tx ty
       lassign [buffer $tap_cell ${prefix}_tap $tx $ty $output] tap tap_net
       foreach item $group {
@@ -309,7 +313,7 @@ proc clock_tree::trunk {drivers box splits prefix level} {
   return [list $net [$inst findITerm A]]
 }
 
-proc clock_tree::build {clock splits} {
+proc clock_tree::build {clock splits area} {
   set block [ord::get_db_block]
   set port [$block findBTerm $clock]
   set root [$port getNet]
@@ -323,17 +327,17 @@ proc clock_tree::build {clock splits} {
   set py [microns [expr {max([$pin_box yMin], [$core yMin])}]]
   set py [microns [expr {min([dbu $py], [$core yMax])}]]
   lassign [buffer $::clock_tree::trunk_cell ${clock}_root $px $py $root] root_buffer trunk_net
-  if {$splits < 0} {
-    foreach item $drivers {
-      [lindex $item 2] connect $trunk_net
-    }
-  } else {
+  if {$area eq "core"} {
     set box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-    lassign [trunk $drivers $box $splits $clock 0] top_net top_pin
-    $top_pin disconnect
-    $top_pin connect $trunk_net
-    odb::dbNet_destroy $top_net
+  } else {
+    set xs [lsort -real [lmap item $drivers {lindex $item 0}]]
+    set ys [lsort -real [lmap item $drivers {lindex $item 1}]]
+    set box [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
   }
+  lassign [trunk $drivers $box $splits $clock 0] top_net top_pin
+  $top_pin disconnect
+  $top_pin connect $trunk_net
+  odb::dbNet_destroy $top_net
 }
 
 proc clock_tree::arrival {iterm} {

@@ -4,8 +4,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/clock_tree.tcl
 
 # trees
-clock_tree::build core_clk 3
-clock_tree::build fabric_clk -1
+clock_tree::build core_clk 4 core
+clock_tree::build fabric_clk 1 sinks
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
