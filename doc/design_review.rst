@@ -136,8 +136,9 @@ answers each:
        8 h, and the ECO's router peaked at 47.3 to 47.8 GB with a 16 GB swap file that the machine does
        not have.
      - high
-     - The ECO that routed the whole block again is no longer the default (``ECO_SETTINGS`` defaults to
-       ``SKIP_ECO=1``): the router's database goes to the threshold-voltage swaps, which route nothing.
+     - The ECO that routed the whole block again left the default flow (``ECO_SETTINGS=SKIP_ECO=1``) and
+       later the repository (release 1.0 builds it from d63b9c0): the router's database goes to the
+       threshold-voltage swaps, which route nothing.
      - Release run 4 (runs/release_run3.rst): ``make signoff`` of d450a8b from an empty build in a clean
        clone on a machine with no swap file; synthesis to the global-route stage's end 2 h 9 min, route
        stage 3 h 8 min at a peak of 42.5 GB, ``eco_vt`` and the finishing stage to 08:42, 5 h 30 min

@@ -54,20 +54,23 @@ It runs the model's own tests, the four-state reset check, `signoff run --only l
 the flow through global placement with `check_unconstrained` and the floorplan check, and `signoff run --early`
 on the placed database. It takes about 17 minutes on 15 cores.
 
-The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`,
-`make cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database
-under `build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a
-run in a folder of its own. The global-route stage repairs slew and capacitance, setup and hold in rounds
-with margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by
-`make rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF. The detailed router runs
-once, and `eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL
-flavours, which share one layout, so that nothing is routed again. `ROUTE_SETTINGS` in the environment may
-set a pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are pinned by stage so
-that a run repeats: 10 for placement, 13 for detailed routing, 4 for the rest (`PLACE_CORES`,
-`ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 42 to 44 GB at 13 threads, so it runs alone.
+The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make
+cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database under
+`build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a run in
+a folder of its own. The global-route stage repairs slew and capacitance, setup and hold in rounds with
+margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by `make
+rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF. The detailed router runs once, and
+`eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL flavours,
+which share one layout, so that nothing is routed again. The flow's timing sessions (the global-route report,
+`eco_vt` and the finishing stage's report) read each corner in an openroad session of its own, with the
+constraints read after the parasitics, as sign-off does; on release run 4's block the last two read sign-off's
+slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS` in the environment may set a
+pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are pinned by stage so that a run
+repeats: 10 for placement, 13 for detailed routing, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`,
+`NUM_CORES`). The detailed router peaks at about 42 to 44 GB at 13 threads, so it runs alone.
 
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
-slices, utilization, clock, SLVT share, scan shift and the views), and fails if any step fails. Its last
+slices, utilization, clock, SLVT share, scan shift, the flow's slack against sign-off's and the views), and fails if any step fails. Its last
 line names sign-off's verdict, since `signoff run` ends with status 0 on SIGNOFF OPEN as well as on PASS.
 `make views` (after `make finish`) and `make views-only` (from a results folder as it stands) write and
 check the hand-off views described in the integration notes (doc/integration.rst). `make proof` runs the
@@ -98,10 +101,6 @@ frozen outline. From there on an RTL change needs a reason from a report, a revi
   moves the tree or the routing can cross any of them.
 - Release run 4's worst slew at TT and FF, 287 to 288 ps, is on the clock tree (clkbuf_leaf_3_core_clk/A).
   The clock tree is being rebuilt for power and margin, for a release 1.2.
-- The flow's `eco_vt` view read hold -0.4 ps at FF on an input-port path (line_data[83]) where sign-off and
-  the finishing stage's report (`flow/final_report.tcl`, on the final database's extraction) read +3.1 ps at
-  worst on another path (release run 4). `eco_vt` times its own extraction of the router's database with SS
-  and FF in one session. The difference was not traced.
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
