@@ -167,3 +167,168 @@ answers each:
        at either pin. The SDC now says so and sets the reset budgets in func only.
      - ``constraints/checks/reset_paths.tcl`` on release 1.0's 6_final.odb in func and shift, with the
        SDC before and after the change (the same paths and figures).
+
+Review of the clock tree plan
+-----------------------------
+
+The clock tree of the specification (Clock tree) was reviewed before the release build by a reviewer who
+had only the statement of work and the plan's floorplan, clocks and clock tree sections. The reviewer
+recomputed the plan from the ASAP7 Liberty tables (RVT at SS unless stated) with an RC model of each
+net, 32 ohm/um and 0.17 fF/um of clock wire, and ran no layout tool. The plan then stated the first trial
+tree (trial 4 of runs/clock_tree.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An ICGx4 leaf of 22 fF has an output transition of 85 to 87 ps at SS, above the 60 ps clock slew
+       limit; ICGx4 reaches 60 ps at about 15 fF.
+     - high
+     - Leaves are ICGx5 (gated) and BUFx12 (ungated) under 19 fF. The limit applies to register clock pins
+       at TT.
+     - Trial 4, routed, failed sign-off's clock slew at TT (65.4 ps on 30 of 17,501 pins); trial 9, the
+       tree kept: 62.5 ps at SS and 42.6 ps at TT at the tree stage, against trial 4's 85.3 and 58.1
+       (runs/clock_tree.rst).
+   * - C2
+     - The east outputs miss their 500 ps budget at SS if the launch clock's insertion delay (340 to 420 ps)
+       is added to the output path.
+     - high
+     - No change to the tree. The constraints count the port budgets from the mean clock arrival at the
+       port registers, so the insertion delay does not enter them; the plan now says so.
+     - Sign-off's port budgets: release 1.1 met output setup by 35.3 ps with an insertion of 281 to 480 ps,
+       and trial 4's routed block passed sign-off's slack check (36 of 36 items, ports included) with 248
+       to 384 ps.
+   * - C3
+     - The last trunk level has no load limit. A region buffer driving 16 to 20 taps over 67.6 x 67.8 um
+       sees a far-tap slew of 70 to 85 ps at SS.
+     - high
+     - Tried and not kept: a fourth trunk halving (trial 6, sixteen regions) took the tap input slew from
+       143.7 ps (trial 5) to 66.4 ps at SS, but its extra level and nets gave later arrivals on the global
+       routes (up to 426 ps) and port registers up to 64.6 ps from their mean there. The tree kept has
+       three halvings and taps under 32 fF, about ten leaf drivers, and its tap inputs reach 108.2 ps at SS,
+       within the 320 ps limit; the slow region nets stay a listed weakness.
+     - Trials 5, 6 and 9 (runs/clock_tree.rst).
+   * - C4
+     - The insertion delay is understated: 370 to 434 ps at SS by the library tables against the plan's
+       325 to 360 ps.
+     - medium
+     - The plan gives the tree's own figures on the calibrated placement estimate instead of a forecast.
+     - Trial 6: 277 to 368 ps at SS (clock check, early derate on the earliest pin, late on the latest).
+   * - C5
+     - The west inputs fail hold at SS when the insertion delay exceeds the 350 ps input delay.
+     - medium
+     - As C2: the input budgets also count from the mean arrival.
+     - As C2: trial 4's routed block met hold at SS and FF in sign-off, input ports included.
+   * - C6
+     - A tap is bounded only by count (ten leaf drivers); sparse units at 15 to 20 um spacing reach 63 to
+       73 ps at the far leaf driver.
+     - medium
+     - Taps are bounded by load (32 fF with the wire estimate) as well as by the count it gives.
+     - Trial 9: worst gate clock pin slew 48.6 ps at SS.
+   * - C7
+     - A BUFx2 delay cell is 38 to 45 ps at SS (RVT), twice the plan's 20 ps, so whole-cell balancing
+       leaves up to 40 ps.
+     - medium
+     - The plan names LVT, whose BUFx2 was measured at 20 to 25 ps at SS on the tree's loads.
+     - Trial 9: late arrivals 324.0 to 366.6 ps at SS after 212 delay cells.
+   * - C8
+     - The gating checks of the gate copies lose about 110 to 125 ps against a register path (leaf stage
+       and the gate's 48 to 72 ps enable setup), not 50 ps.
+     - medium
+     - The plan states about 100 ps; timing repair after the tree covers the enable paths.
+     - Trials 4 to 6: setup met after the tree stage's repair (0.0 ps), +25.1 ps at SS after trial 4's
+       global-route stage and +11.8 ps in sign-off on its routed block.
+   * - C9
+     - The walk order leaves a subtree on its earliest leaf and enters the next on its latest, so the
+       shift path at each tap boundary has the later capture clock.
+     - low
+     - No change to the order. Those are the shift paths across taps, which get hold chains under 30 ps
+       at global route; a global descending order would cross taps at nearly every step instead.
+     - Trial 4: 189 hold buffers at 132 SI pins across taps (release run 4: 2,107 at 1,400 pins
+       across gates).
+   * - C10
+     - The plan does not say whether chains are split by clock; a fabric-to-core shift path would fail
+       hold by about 180 ps.
+     - low
+     - No change: the chains are split by clock (Scan, eight on ``core_clk`` and one on ``fabric_clk``);
+       the clock tree section now says so.
+     - ``tests/scan/shift`` and sign-off's shift mode.
+   * - C11
+     - Trunk points lie on SRAMs; the plan gives neither the SRAM positions nor the channel width.
+     - low
+     - The plan gives both and which trunk points the legaliser moves (up to 12 um); the delay cells even
+       out the difference.
+     - Trials 6 and 9: the west trunk-1 buffer at x 61.4 um instead of 69.8 um, 6 ps later than the east
+       one.
+   * - C12
+     - The plan's cell counts do not add up.
+     - low
+     - The plan gives the counts of the built tree.
+     - Trial 9: 1,372 cells (340 buffers, 820 gates, 212 delay cells).
+
+Review of main at e1a0838
+-------------------------
+
+After release 1.1 a review of main at e1a0838 read the records, scripts, constraints, the README and the
+layout picture, and ran no flow. Its four findings, and the change or run that answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Change
+     - Run
+   * - T1
+     - The core_clk tree is deep, heavy and wide: 3,441 cells 12 levels deep in release 1.0, every level
+       BUFx12, about 570 delay buffers, an insertion spread of 226 ps at SS, 10.3 mW of the clock network
+       in run 3, and port registers 47.3 ps from their mean against 50 ps in release 1.1.
+     - high
+     - The tree is built by ``flow/clock_tree.tcl`` (specification, Clock tree): copies of each clock gate
+       at its leaf groups, a symmetric trunk of three halvings, taps by load, and delay cells only where
+       a branch is early.
+     - runs/clock_tree.rst. Trial 9 (kept) at the tree stage: 1,372 cells 9 deep, 277 to 367 ps at SS
+       (release run 4's tree: 3,369 cells 13 deep, 335 to 459 ps). Trial 4 routed: clock network 5.64 mW
+       against 9.85 mW, total 52.06 mW against 57.05 mW, port registers 36.5 ps from their mean. The
+       targets of at most 400 ps of insertion and 100 ps of spread at SS are met at the tree stage and
+       missed on the global routes (best: trial 4, 272 to 404 ps), where clock nets detour round the lane
+       slices' congestion.
+   * - T2
+     - 2,107 hold buffers sit on scan shift inputs across clock gates, from the tree's local skew and a
+       chain order that does not follow the tree.
+     - medium
+     - The chains follow the built tree (``flow/scan/reorder.tcl``), and the 30 ps scan margin at global
+       route applies across taps only, below one tap the hold repair's 10 ps.
+     - Trial 4 at global route: 189 scan-step buffers at 132 SI pins, 278 hold buffers ahead of SI pins in
+       all (release run 4: 2,107 and 3,363). On its routed block the clock part of the SI hold movement is
+       at most 8.1 ps (release run 4: 19.0 ps), and sign-off's hold at FF is +3.5 ps
+       (runs/scan_hold_movement.rst).
+   * - T3
+     - ``eco_vt`` read hold -0.4 ps at FF at line_data[83] where sign-off read +3.1 ps at worst, so the flow
+       could not be trusted to close what sign-off reads.
+     - high
+     - The global-route report, ``eco_vt`` and the finishing report each read one corner in a session of
+       their own, with the constraints read after the parasitics. ``tests/layout/flow_timing.py`` compares
+       the 20 worst setup and hold endpoints at SS and FF with sign-off's and runs in ``make signoff``.
+     - runs/flow_timing.rst: line_data[83] moved by 13.82 ps through the port budget's reference register,
+       picked with both corners loaded before the extraction. Release run 4's block: every endpoint within
+       0.001 ps. Trial 4's routed block: 80 endpoints within 0.00 ps of sign-off, for the finishing report
+       and for ``eco_vt``.
+   * - T4
+     - The hand-off is hard to read: a 299-line README with two release tables and five ECOs' history,
+       scripts opening with run narratives, release 1.0's ECO on no default path, and no guard in
+       ``eco_local::hold_insert`` against the legaliser's floating-point exception.
+     - medium
+     - A README of about 120 lines, earlier releases and the ECO history in runs/releases.rst, run history
+       moved from the scripts to the records, release 1.0's ECO removed (d63b9c0 builds it), and a guard
+       that runs a detailed placement before the first insertion of a session that has had none.
+     - runs/run8_hold_eco.rst: the insertion stops with SIGFPE without the guard and inserts its buffers
+       with it; CI on the merged main.

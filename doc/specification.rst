@@ -376,7 +376,7 @@ no branch needs delay to match a deeper one.
      - 0
      - 0
 
-Every cell of the tree is LVT. From the pin to a register there are eight cells, and delay cells may add
+Every cell of the tree is LVT. From the pin to a register there are seven cells, and delay cells may add
 two more:
 
 .. list-table::
@@ -390,24 +390,24 @@ two more:
      - BUFx16f
      - At the ``core_clk`` pin in the middle of the south edge (x 142.7 um). Its net runs 70 um north
        through the channel between SRAM2 and SRAM3 to the core's centre.
-   * - trunk 0 to 4
+   * - trunk 0 to 3
      - BUFx16f
      - One at the core's centre, then one at the centre of each half of its region, splitting the longer
-       side: west and east (67.6 um away), south and north (33.9 um), west and east (33.8 um), south and
-       north (16.9 um). The last level has sixteen buffers, one for each region of 67.6 x 33.9 um, and
-       every register's path crosses the same trunk lengths.
+       side: west and east (67.6 um away), south and north (33.9 um), west and east (33.8 um). The last
+       level has eight buffers, one for each region of 67.6 x 67.8 um, and every register's path crosses
+       the same trunk lengths.
    * - tap
-     - BUFx16f
+     - BUFx12
      - At the centre of a group of leaf drivers of one region whose load, 2.13 fF for each gate's clock
-       pin plus an estimate of the wire at 0.17 fF/um, stays under 40 fF, no side over 30 um.
+       pin plus an estimate of the wire at 0.17 fF/um, stays under 32 fF (about ten leaf drivers).
    * - leaf driver
      - ICGx5 (gated), BUFx12 (ungated and SRAM)
      - At the centre of its leaf group, whose load, 0.46 fF for each register clock pin plus its wire,
-       stays under 16 fF, no side over 30 um (about 20 registers). Each SRAM clock pin (25 fF) has a buffer
+       stays under 19 fF, no side over 30 um (about 17 registers). Each SRAM clock pin (25 fF) has a buffer
        of its own 3 um out from the pin.
 
 The SRAMs stand at x 63.5, 92.9, 122.3 and 151.6 um, 16.7 um wide and 84 um tall from the south core edge,
-with channels of 12.7 um between them. The core's centre (137.4, 69.9 um) and five more trunk points of
+with channels of 12.7 um between them. The core's centre (137.4, 69.9 um) and three more trunk points of
 the south half lie on an SRAM, and the legaliser moves those buffers to the nearest free site, up to 12 um
 (the west trunk-1 buffer goes from x 69.8 to 61.4 um). The delay cells below even out what that costs.
 
@@ -432,17 +432,14 @@ values:
      - SS
      - FF
    * - insertion delay, all register clock pins
-     - 277 to 368 ps
-     - 177 to 241 ps
-   * - root and its wire, trunk 0 to 4, tap, leaf driver (one path)
-     - 54, 40 to 51 a level, 35 to 45, 30 to 50 ps
-     -
+     - 277 to 367 ps
+     - 172 to 235 ps
    * - port registers from their mean
-     - 18.9 ps
+     - 19.8 ps
      -
-   * - register clock pin slew, worst (TT 36.1 ps)
-     - 52.3 ps
-     - 29.1 ps
+   * - register clock pin slew, worst (TT 42.6 ps)
+     - 62.5 ps
+     -
 
 The insertion range is taken with the early derate on the earliest pin and the late derate on the latest,
 so 10% of the insertion delay is on-chip variation. The port budgets of the constraints count from the
@@ -450,11 +447,17 @@ mean clock arrival at the port registers, so the insertion delay does not enter 
 ports is each port register's distance from that mean, which the specification bounds at 50 ps. The port
 registers' step (``flow/port_clock.tcl``) moves any port register more than 20 ps from that mean.
 
-The tree has 1,485 cells: 371 buffers, 918 clock gates (155 gates and 763 copies) and 196 delay cells.
+Global routing takes some trunk and tap nets that cross the lane slices far round their congestion, so
+whole regions of the tree arrive later than the placement estimate has them, by up to 40 ps and
+differently from one routing to the next. On release run 4's placement this tree's late arrivals at SS
+spread from 322 to 421 ps on the global routes. The routed block of an earlier trial with the same trunk
+(runs/clock_tree.rst) kept its port registers within 36.5 ps of their mean at SS.
+
+The tree has 1,372 cells: 340 buffers, 820 clock gates (155 gates and 665 copies) and 212 delay cells.
 
 ``fabric_clk`` clocks 126 registers of the control interface near the north edge. A BUFx16f at its pin
-drives a trunk of one halving over the registers' own extent, taps and ten leaf buffers (17 cells, insertion
-153 to 194 ps at SS).
+drives a trunk of one halving over the registers' own extent, taps and leaf buffers (15 cells, insertion
+156 to 201 ps at SS).
 
 The scan chains are split by clock (Scan). Each chain keeps its flops and follows the built tree. The
 leaves come in the order of a walk down the tree that takes the later branch first at every fork, so that

@@ -3,14 +3,13 @@ namespace eval clock_tree {
   variable gate_cell ICGx5_ASAP7_75t_L
   variable leaf_cell BUFx12_ASAP7_75t_L
   variable macro_cell BUFx12_ASAP7_75t_L
-  variable tap_cell BUFx16f_ASAP7_75t_L
+  variable tap_cell BUFx12_ASAP7_75t_L
   variable trunk_cell BUFx16f_ASAP7_75t_L
   variable delay_cell BUFx2_ASAP7_75t_L
-  variable leaf_load 16.0
+  variable leaf_load 19.0
   variable leaf_span 30.0
   variable register_pin 0.46
-  variable tap_load 40.0
-  variable tap_span 30.0
+  variable tap_load 32.0
   variable gate_pin 2.13
   variable wire_cap 0.17
   variable count 0
@@ -263,7 +262,6 @@ proc clock_tree::trunk {drivers box splits prefix level} {
   variable trunk_cell
   variable tap_cell
   variable tap_load
-  variable tap_span
   variable gate_pin
   lassign $box x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
@@ -274,7 +272,7 @@ proc clock_tree::trunk {drivers box splits prefix level} {
   set net [new_net ${prefix}_h${level}_[incr ::clock_tree::count]_in]
   lassign [buffer $trunk_cell ${prefix}_h$level $x $y $net] inst output
   if {$splits == 0} {
-    foreach group [cluster $drivers $gate_pin $tap_load $tap_span] {
+    foreach group [cluster $drivers $gate_pin $tap_load 1e9] {
       lassign [centroid $group] tx ty
       lassign [buffer $tap_cell ${prefix}_tap $tx $ty $output] tap tap_net
       foreach item $group {
@@ -453,12 +451,13 @@ proc clock_tree::below {inst} {
   return $times
 }
 
-# Early branches get delay cells at their input, up to the given percentile of the branch means.
-# Taps are evened out first and leaf drivers after them, since a tap's delay moves all its leaves.
-proc clock_tree::balance {clock nodes label percentile step} {
+# Early branches get delay cells at their input, up to the given percentile of the branch means, on
+# the given parasitics estimate. Taps are evened out first and leaf drivers after them, since a tap's
+# delay moves all its leaves. insert_buffer keeps the estimate consistent, which cells made through the
+# database do not once the wires come from global routing.
+proc clock_tree::balance {clock nodes label percentile step estimate} {
   variable delay_cell
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
+  estimate_parasitics $estimate
   report_worst_slack -max
   set means {}
   foreach inst $nodes {
@@ -474,13 +473,12 @@ proc clock_tree::balance {clock nodes label percentile step} {
     if {$count < 1} {
       continue
     }
-    set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set pin_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     lassign [center $inst] x y
     for {set i 0} {$i < $count} {incr i} {
-      set net [$pin getNet]
-      $pin disconnect
-      lassign [buffer $delay_cell ${clock}_delay $x $y $net] delay output
-      $pin connect $output
+      insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin [$inst getName]/$pin_name]] \
+        -location [list $x $y] -buffer_name ${clock}_delay_ -net_name ${clock}_delay_net_
+      [[$inst findITerm $pin_name] getNet] setSigType CLOCK
     }
     incr inserted $count
     incr places

@@ -4,7 +4,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/clock_tree.tcl
 
 # trees
-clock_tree::build core_clk 4 core
+clock_tree::build core_clk 3 core
 clock_tree::build fabric_clk 1 sinks
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -16,9 +16,9 @@ report_worst_slack -max
 clock_tree::summary core_clk built
 
 # early taps and leaves evened out
-clock_tree::balance core_clk [clock_tree::nodes core_clk tap_*] taps 90 20.0
+clock_tree::balance core_clk [clock_tree::nodes core_clk tap_*] taps 90 20.0 -placement
 detailed_placement
-clock_tree::balance core_clk [clock_tree::leaf_drivers core_clk] leaves 90 20.0
+clock_tree::balance core_clk [clock_tree::leaf_drivers core_clk] leaves 90 20.0 -placement
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -99,6 +99,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "first routing"
 
+# the tree on the global routes, against its placement estimate (runs/clock_tree.rst)
+source flow/clock_tree.tcl
+clock_tree::summary core_clk "global route"
+
 # the port registers' clocks were set after the tree (flow/cts.tcl); measured here on
 # global-route parasitics
 port_clock::report "global route"

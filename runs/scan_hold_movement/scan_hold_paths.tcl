@@ -119,7 +119,12 @@ if {$checked == 0} {
   error "scan hold paths: no sample report checked"
 }
 
-# clock gates above launch and capture (as the global-route stage's scan step decides them)
+# clock gates above launch and capture, or with HOLD_GROUP=tap the taps above them (as the
+# global-route stage's scan step decides them since the tree of flow/clock_tree.tcl)
+set group_of eco_local::clock_gate
+if {[info exists ::env(HOLD_GROUP)] && $::env(HOLD_GROUP) eq "tap"} {
+  set group_of eco_local::clock_tap
+}
 set gates {}
 set stream [open $::env(HOLD_OUT) w]
 puts $stream [join {corner endpoint startpoint kind across end_gate start_gate slack arrival required check capture launch crpr} \t]
@@ -129,7 +134,7 @@ foreach row $rows {
   foreach pin [list $end $start] {
     set name [get_full_name $pin]
     if {![dict exists $gates $name]} {
-      dict set gates $name [eco_local::clock_gate $pin]
+      dict set gates $name [$group_of $pin]
     }
   }
   set end_gate [dict get $gates [get_full_name $end]]
