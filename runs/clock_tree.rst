@@ -313,5 +313,8 @@ clock part of at most -8.1 ps, against -24.2 and -19.0 ps on release run 4; acro
 -25.3 ps with a clock part of -6.3 ps; below one tap -14.5 ps. The 30 ps margin across taps and the
 10 ps repair margin below one tap stand; ``eco_vt`` closed the rest (hold +3.5 ps at FF).
 
+``si_buffers.py`` stops on a database that is not there ("no database") and on one without scan flops
+(release run 4's ``1_synth.odb``, "no scan flops").
+
 Not run: a whole sign-off of trial 4's routed block (drc, lvs, equivalence, the bench on its netlist and
 the rest), and any routing of trials 5 to 9.

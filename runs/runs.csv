@@ -44,3 +44,8 @@ run8-hold-2,"the same plan with every other net's wires held as 5,260,230 obstru
 release-3,"94492e2, make signoff in a clean clone with an empty build and no swap file (session 12)",detailed routing (ended by the session's end about 35 min into the route stage),15.9,0,-0.9,0,,,"synthesis to the global-route stage's end 1 h 39 min: synthesis 2:41, floorplan 2:51, global placement 3:05, placement 9:12, scan 0:20, tree 9:58, global route 1:10:34 (4.0 GB peak); its global-route report equal to run8-grt-8's; the router at 41.3 GB 35 min in; no database kept (the machine was replaced)"
 release-4,"d450a8b, make signoff in a clean clone with an empty build and no swap file (session 13)",GDS and whole sign-off (build/signoff/full of the release build),10.8,0,3.1,0,"0 router markers after 13 passes; routing 0 violations, drc and lvs passed",16052.5,"SIGNOFF FAIL with 27 passed, failed only on electrical's pending row (nothing failed under it); 0 slew or capacitance pins over at SS, TT and FF (worst 308 ps); clocks port skew 47.3 ps at SS; hold +14.4/+11.9/+3.1 ps at SS/TT/FF; IR 1.75% VDD; 57.05 mW; global-route stage 1:38:19 with 2,107 scan hold buffers; route 3:08:15 at 42.5 GB; eco_vt 602 swaps, 0 nets routed again; start to finishing stage 5 h 30 min; own checks passed; see release_run3.rst"
 release-4-pass,"7e27640 (electrical row removed from signoff/pending), whole sign-off with --record on release-4's results, in a clone of 7e27640",whole sign-off (build/signoff/record of that clone),10.8,0,3.1,0,"routing 0 violations, drc and lvs passed",16052.5,"SIGNOFF PASS, 27 passed; record not applicable (15 figures written to runs/signoff.csv); every figure equal to release-4's own sign-off; release 1.1; see release_run3.rst"
+tree-4,"e1a0838 + the clock tree builder (trial 4) on release run 4's 3_place.odb, scratch build",global route,25.1,0,6.4,0,,,"tree stage 1,248 tree cells 9 deep, 277 to 361 ps at SS (clock check, placement estimate); global-route stage 57:53, 189 scan hold buffers at 132 SI pins, clock check 272 to 404 ps; see clock_tree.rst"
+tree-4-routed,"tree-4's global-route database, route stage, eco_vt and finishing stage in the scratch build",GDS and partial sign-off (parasitics slack clocks electrical power placement routing),11.8,0,3.5,0,"0 router markers after 10 passes; routing 6 of 6",15225.7,"clocks FAIL: clock slew 65.4 ps at TT on 30 pins; power 52.06 mW, clock network 5.64 mW; port skew 36.5 ps at SS; route 46:19 at 21.3 GB; eco_vt 321 swaps; flow_timing.py 80 endpoints within 0.00 ps; see clock_tree.rst"
+tree-6,"trial 6 (four trunk halvings, ICGx5 leaves under 16 fF) on release run 4's 3_place.odb",global route,25.0,0,10.0,0,,,"tree stage 1,485 cells, 277 to 368 ps; on the global routes port registers up to 64.6 ps from their mean; see clock_tree.rst"
+tree-7,"trial 6's tree with taps delayed again in the global-route stage",global route,22.6,0,6.4,0,,,"stage 1:01:06; clock check 292 to 426 ps; 258 scan hold buffers; see clock_tree.rst"
+tree-9,"trial 9 (kept: three halvings, ICGx5 and BUFx12 leaves under 19 fF, BUFx12 taps under 32 fF) on release run 4's 3_place.odb",tree stage and a global routing,-6.9,,8.0,0,,,"1,372 cells 9 deep, 277 to 367 ps at SS, clock pin slew 42.6 ps at TT; first routing 322 to 421 ps, port registers 42.0 ps from their mean; see clock_tree.rst"

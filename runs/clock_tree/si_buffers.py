@@ -3,6 +3,7 @@
 openroad -python -exit -no_splash runs/clock_tree/si_buffers.py DATABASE
 """
 import collections
+import os
 import re
 import sys
 
@@ -10,6 +11,8 @@ import odb
 
 if len(sys.argv) != 2:
     sys.exit("usage: si_buffers.py DATABASE")
+if not os.path.isfile(sys.argv[1]):
+    sys.exit(f"no database {sys.argv[1]}")
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 if db.getChip() is None:

@@ -57,24 +57,27 @@ on the placed database. It takes about 17 minutes on 15 cores.
 The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make
 cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a run in
-a folder of its own. The global-route stage repairs slew and capacitance, setup and hold in rounds with
-margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by `make
-rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF. The detailed router runs once, and
-`eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL flavours,
-which share one layout, so that nothing is routed again. The flow's timing sessions (the global-route report,
-`eco_vt` and the finishing stage's report) read each corner in an openroad session of its own, with the
-constraints read after the parasitics, as sign-off does; on release run 4's block the last two read sign-off's
-slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS` in the environment may set a
-pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are pinned by stage so that a run
-repeats: 10 for placement, 13 for detailed routing, 4 for the rest (`PLACE_CORES`, `ROUTE_CORES`,
-`NUM_CORES`). The detailed router peaks at about 42 to 44 GB at 13 threads, so it runs alone.
+a folder of its own. The tree stage (`flow/cts.tcl`) builds both clock trees with `flow/clock_tree.tcl`,
+orders the scan chains along them and repairs timing. The global-route stage repairs slew and capacitance,
+setup and hold in rounds with margins, on an estimate fitted to an extraction of this design (`make
+rc_calibration`, checked by `make rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF.
+The detailed router runs once, and `eco_vt` mends what the routed block still misses by swapping cells between
+the kit's R, L and SL flavours, which share one layout, so that nothing is routed again. The flow's timing
+sessions (the global-route report, `eco_vt` and the finishing stage's report) read each corner in an openroad
+session of its own, with the constraints read after the parasitics, as sign-off does; on release run 4's block
+the last two read sign-off's slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS`
+in the environment may set a pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are
+pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing, 4 for the rest
+(`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 42 to 44 GB at 13 threads, so
+it runs alone.
 
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
-slices, utilization, clock, SLVT share, scan shift, the flow's slack against sign-off's and the views), and fails if any step fails. Its last
-line names sign-off's verdict, since `signoff run` ends with status 0 on SIGNOFF OPEN as well as on PASS.
-`make views` (after `make finish`) and `make views-only` (from a results folder as it stands) write and
-check the hand-off views described in the integration notes (doc/integration.rst). `make proof` runs the
-formal proof of tests/formal (about 8 minutes, not part of `make ci`).
+slices, utilization, clock, SLVT share, scan shift, the flow's slack against sign-off's and the views), and
+fails if any step fails. Its last line names sign-off's verdict, since `signoff run` ends with status 0 on
+SIGNOFF OPEN as well as on PASS. `make views` (after `make finish`) and `make views-only` (from a results
+folder as it stands) write and check the hand-off views described in the integration notes
+(doc/integration.rst). `make proof` runs the formal proof of tests/formal (about 8 minutes, not part of `make
+ci`).
 
 ## Repository
 
@@ -99,8 +102,17 @@ frozen outline. From there on an RTL change needs a reason from a report, a revi
   against 50 ps (the port registers' step runs on placement estimates after the tree, and its target was
   not changed), hold +3.1 ps at FF, and the worst signal slew 308 ps at SS against 320 ps. A change that
   moves the tree or the routing can cross any of them.
-- Release run 4's worst slew at TT and FF, 287 to 288 ps, is on the clock tree (clkbuf_leaf_3_core_clk/A).
-  The clock tree is being rebuilt for power and margin, for a release 1.2.
+- Main carries a new clock tree (`flow/clock_tree.tcl`, specification section Clock tree) that has not
+  yet been through a release run, so release 1.1 above stands. On release run 4's placement the tree kept
+  has 1,372 cells 9 deep and an insertion of 277 to 367 ps at SS at the tree stage, against 3,369 cells 13
+  deep and 335 to 459 ps (runs/clock_tree.rst). A routed trial with heavier leaves (trial 4) read 52.06 mW
+  in sign-off, 5.64 mW of it in the clock network (release 1.1: 57.05 and 9.85 mW), setup +11.8 ps at SS,
+  hold +3.5 ps at FF and port registers within 36.5 ps of their mean, and failed only the clock slew at
+  TT (65.4 ps on 30 pins), which the kept tree's lighter leaves address. A whole sign-off of the new tree
+  is still to be run.
+- On the global routes the clock nets that cross the lane slices detour round their congestion, and
+  whole regions of the tree arrive up to 40 ps late. No trial met a spread of 100 ps at SS there (best
+  272 to 404 ps in the clock check), against which the tree was to be judged before routing.
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
