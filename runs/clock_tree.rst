@@ -260,6 +260,20 @@ stage; on the global routes none met the spread, and only trial 4 came near the 
 ps in the clock check, 332 to 395 ps of late arrivals after the taps were delayed again). The limit is
 the global router's detours of clock nets across the lane slices, which no setting of the tree changed.
 
+The kept tree in the committed flow
+-----------------------------------
+
+The committed tree stage and global-route stage (7cbb462's ``flow/cts.tcl`` and
+``flow/global_route_repair.tcl``) ran on release run 4's placement in a variant of the scratch build.
+The tree stage gave trial 9's figures to the picosecond (1,014 leaf drivers, 340 buffers, 820 gates and
+212 delay cells, port registers 19.8 ps from their mean). The global-route stage's first routing then
+put the latest arrivals at 458.6 ps and the earliest at 312.9 ps at SS, and ``dec_valid``, an output
+port register, 65.1 ps after the port registers' mean, where the separate global routing of trial 9 had
+read 421 ps and 42.0 ps. The two routings differ only in the stage's own order of commands, so the
+clock nets' detours move by tens of picoseconds from one global routing to the next, and a port
+register can lie outside the specification's 50 ps on the global routes. This is the main risk for the
+release run's clocks check.
+
 Routed trial
 ------------
 

@@ -111,8 +111,11 @@ frozen outline. From there on an RTL change needs a reason from a report, a revi
   TT (65.4 ps on 30 pins), which the kept tree's lighter leaves address. A whole sign-off of the new tree
   is still to be run.
 - On the global routes the clock nets that cross the lane slices detour round their congestion, and
-  whole regions of the tree arrive up to 40 ps late. No trial met a spread of 100 ps at SS there (best
-  272 to 404 ps in the clock check), against which the tree was to be judged before routing.
+  whole regions of the tree arrive up to 40 ps late, differently from one global routing to the next. No
+  trial met a spread of 100 ps at SS there (best 272 to 404 ps in the clock check), against which the
+  tree was to be judged before routing. In the committed flow's global-route stage on release run 4's
+  placement, the output port register `dec_valid` lay 65.1 ps from the port registers' mean, beyond the
+  specification's 50 ps, which puts the next release run's clocks check at risk.
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
