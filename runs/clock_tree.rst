@@ -274,6 +274,17 @@ clock nets' detours move by tens of picoseconds from one global routing to the n
 register can lie outside the specification's 50 ps on the global routes. This is the main risk for the
 release run's clocks check.
 
+Two more global routings of trial 9's tree-stage database were made in sessions of their own. With the
+global router's CUGR option the late arrivals spread from 404 to 551 ps at SS and 19 port registers lay
+over 50 ps from their mean, worse than the default router. With every signal net set aside (marked
+special) so that only the 1,389 clock nets were routed, the tree read 308.6 to 366.2 ps of late arrivals
+and port registers within 25.9 ps of their mean, the placement estimate's figures: the detours come from
+the signals' congestion and not from the tree's shape. Routing the clock nets first and the signals
+around them is therefore the next step. A first attempt in the same session, which cleared the special
+mark and added each signal net to an incremental global routing (``grt::add_net_to_route`` between
+``global_route -start_incremental`` and ``-end_incremental``), routed no signal net, so the signals'
+timing in that session (worst setup +170 ps) means nothing.
+
 Routed trial
 ------------
 
