@@ -283,7 +283,9 @@ the signals' congestion and not from the tree's shape. Routing the clock nets fi
 around them is therefore the next step. A first attempt in the same session, which cleared the special
 mark and added each signal net to an incremental global routing (``grt::add_net_to_route`` between
 ``global_route -start_incremental`` and ``-end_incremental``), routed no signal net, so the signals'
-timing in that session (worst setup +170 ps) means nothing.
+timing in that session (worst setup +170 ps) means nothing. A second attempt, which disconnected and
+connected again one pin of each signal net inside the incremental window so that the router would take
+the net as changed, stopped with a segmentation fault in the incremental routing.
 
 Routed trial
 ------------
