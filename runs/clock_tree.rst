@@ -271,8 +271,14 @@ put the latest arrivals at 458.6 ps and the earliest at 312.9 ps at SS, and ``de
 port register, 65.1 ps after the port registers' mean, where the separate global routing of trial 9 had
 read 421 ps and 42.0 ps. The two routings differ only in the stage's own order of commands, so the
 clock nets' detours move by tens of picoseconds from one global routing to the next, and a port
-register can lie outside the specification's 50 ps on the global routes. This is the main risk for the
-release run's clocks check.
+register can lie outside the specification's 50 ps on the global routes. The stage then ended (1:00:14)
+with setup +25.2 ps and hold +28.2 ps at SS, but its report failed it: the inputs of seven taps under
+one region buffer reached 315 to 322 ps of slew at SS (``core_clk_tap_296/A`` 321.9 ps and
+``core_clk_tap_293/A`` 320.0 ps over the 320 ps limit), the region net having been routed round the
+congestion, and four such pins were over the limit at every corner. Trials 4, 6 and 7 had passed the
+same report. As committed, the flow stops at the global-route stage on release run 4's placement, and
+the release run needs the clock nets routed ahead of the signals, or lighter region nets, first.
+
 
 Two more global routings of trial 9's tree-stage database were made in sessions of their own. With the
 global router's CUGR option the late arrivals spread from 404 to 551 ps at SS and 19 port registers lay

@@ -49,3 +49,4 @@ tree-4-routed,"tree-4's global-route database, route stage, eco_vt and finishing
 tree-6,"trial 6 (four trunk halvings, ICGx5 leaves under 16 fF) on release run 4's 3_place.odb",global route,25.0,0,10.0,0,,,"tree stage 1,485 cells, 277 to 368 ps; on the global routes port registers up to 64.6 ps from their mean; see clock_tree.rst"
 tree-7,"trial 6's tree with taps delayed again in the global-route stage",global route,22.6,0,6.4,0,,,"stage 1:01:06; clock check 292 to 426 ps; 258 scan hold buffers; see clock_tree.rst"
 tree-9,"trial 9 (kept: three halvings, ICGx5 and BUFx12 leaves under 19 fF, BUFx12 taps under 32 fF) on release run 4's 3_place.odb",tree stage and a global routing,-6.9,,8.0,0,,,"1,372 cells 9 deep, 277 to 367 ps at SS, clock pin slew 42.6 ps at TT; first routing 322 to 421 ps, port registers 42.0 ps from their mean; see clock_tree.rst"
+tree-9-flow,"7cbb462 tree and global-route stages on release run 4's 3_place.odb (scratch build)",global route (report failed),25.2,0,28.2,0,,,"first routing 312.9 to 458.6 ps at SS, dec_valid 65.1 ps from the port registers' mean; report failed on 4 tap inputs over 320 ps (core_clk_tap_296/A 321.9 ps) at every corner; stage 1:00:14; see clock_tree.rst"

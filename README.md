@@ -110,14 +110,15 @@ frozen outline. From there on an RTL change needs a reason from a report, a revi
   hold +3.5 ps at FF and port registers within 36.5 ps of their mean, and failed only the clock slew at
   TT (65.4 ps on 30 pins), which the kept tree's lighter leaves address. A whole sign-off of the new tree
   is still to be run.
-- On the global routes the clock nets that cross the lane slices detour round their congestion, and
-  whole regions of the tree arrive up to 40 ps late, differently from one global routing to the next. No
-  trial met a spread of 100 ps at SS there (best 272 to 404 ps in the clock check), against which the
-  tree was to be judged before routing. In the committed flow's global-route stage on release run 4's
-  placement, the output port register `dec_valid` lay 65.1 ps from the port registers' mean, beyond the
-  specification's 50 ps, which puts the next release run's clocks check at risk. With the clock nets
-  globally routed alone the same tree reads 308.6 to 366.2 ps and 25.9 ps, so routing the clock nets
-  ahead of the signals is the next step (runs/clock_tree.rst).
+- On the global routes the clock nets that cross the lane slices detour round their congestion, and whole
+  regions of the tree arrive up to 40 ps late, differently from one global routing to the next. No trial met
+  a spread of 100 ps at SS there (best 272 to 404 ps in the clock check), against which the tree was to be
+  judged before routing. In the committed flow's global-route stage on release run 4's placement, the output
+  port register `dec_valid` lay 65.1 ps from the port registers' mean, beyond the specification's 50 ps, and
+  the stage's own report failed on four tap inputs over 320 ps of slew on one detoured region net, so the
+  flow as committed stops at the global-route stage there. With the clock nets globally routed alone the
+  same tree reads 308.6 to 366.2 ps and 25.9 ps, so routing the clock nets ahead of the signals is the next
+  step (runs/clock_tree.rst).
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
