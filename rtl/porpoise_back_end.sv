@@ -29,10 +29,12 @@ module porpoise_back_end
 
   // latency line and read side
   logic [3:0] read_enable;
+  logic       read_blank;
   logic [7:0] read_address;
   logic       lane_valid;
   logic [31:0] lane_load;
   logic [15:0] lane_step;
+  logic [15:0] lane_blank;
   logic       tag_valid;
   logic       tag_first;
   logic [1:0] tag_row;
@@ -42,11 +44,14 @@ module porpoise_back_end
     .reset        (reset),
     .fe_valid     (fe_valid),
     .fe_first     (fe_first),
+    .fe_last      (fe_last),
     .read_enable  (read_enable),
+    .read_blank   (read_blank),
     .read_address (read_address),
     .lane_valid   (lane_valid),
     .lane_load    (lane_load),
     .lane_step    (lane_step),
+    .lane_blank   (lane_blank),
     .tag_valid    (tag_valid),
     .tag_first    (tag_first),
     .tag_row      (tag_row)
@@ -68,6 +73,7 @@ module porpoise_back_end
     .fe_word              (fe_word),
     .fe_row               (fe_row),
     .read_enable          (read_enable),
+    .read_blank           (read_blank),
     .buffer_read_data     (buffer_read_data),
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_address (buffer_write_address),
@@ -121,6 +127,7 @@ module porpoise_back_end
       .lane_valid         (lane_valid),
       .lane_load          (lane_load[2*k +: 2]),
       .lane_step          (lane_step[k]),
+      .lane_blank         (lane_blank[k]),
       .read_byte          (read_word[127-8*k -: 8]),
       .lane_data          (lane_data[k]),
       .lane_error         (lane_error[k]),

@@ -7,6 +7,7 @@ module porpoise_buffer_ports (
   input  logic [7:0]        fe_word,
   input  logic [1:0]        fe_row,
   input  logic [3:0]        read_enable,
+  input  logic              read_blank,
   input  logic [3:0][127:0] buffer_read_data,
   output logic [3:0]        buffer_write_enable,
   output logic [7:0]        buffer_write_address,
@@ -60,15 +61,21 @@ module porpoise_buffer_ports (
   // read capture beside each macro
   logic [3:0]        capture_enable;
   logic [3:0]        select_enable;
+  logic              capture_blank;
+  logic              select_blank;
   logic [3:0][127:0] offered_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       capture_enable <= '0;
       select_enable <= '0;
+      capture_blank <= 1'b0;
+      select_blank <= 1'b0;
     end else begin
       capture_enable <= read_enable;
       select_enable <= capture_enable;
+      capture_blank <= read_blank;
+      select_blank <= capture_blank;
     end
   end
 
@@ -91,6 +98,7 @@ module porpoise_buffer_ports (
   end
 
   // read select
+  // a blanked word selects no buffer and is loaded as zero
   logic [127:0] selected_data;
   logic         select_clock;
 
@@ -103,7 +111,7 @@ module porpoise_buffer_ports (
 
   porpoise_clock_gate u_select_gate (
     .clk         (clk),
-    .enable      ((|select_enable) | reset),
+    .enable      ((|select_enable) | select_blank | reset),
     .test_enable (test_enable),
     .gated_clk   (select_clock)
   );

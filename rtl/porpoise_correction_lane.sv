@@ -15,6 +15,7 @@ module porpoise_correction_lane
   input  logic        lane_valid,
   input  logic [1:0]  lane_load,
   input  logic        lane_step,
+  input  logic        lane_blank,
   input  logic [7:0]  read_byte,
   output logic [7:0]  lane_data,
   output logic [7:0]  lane_error,
@@ -225,7 +226,7 @@ module porpoise_correction_lane
   always_ff @(posedge term_clock) begin
     lambda_term <= lambda_next;
     omega_term <= omega_next;
-    flag_term <= (lane_load[0] & store_flag[0]) | (lane_load[1] & store_flag[1]) | (lane_step & flag_term);
+    flag_term <= (lane_load[0] & store_flag[0]) | (lane_load[1] & store_flag[1]) | lane_blank | (lane_step & flag_term);
   end
 
   // sum stage
