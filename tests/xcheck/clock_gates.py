@@ -2,26 +2,45 @@ import re
 import sys
 
 SCOPE = re.compile(r'^(S_0x[0-9a-f]+) \.scope [a-z0-9.]+, "([^"]*)" "([^"]*)" [^;]*?(?:, (S_0x[0-9a-f]+))?;$')
+# a parameter belongs to the scope declared last before it; C4 is a four-state vector, + marks it signed
+PARAMETER = re.compile(r'^P_0x[0-9a-f]+ \.param/l "([^"]*)" [01] \d+ \d+, (\+?)C4<([01xz]+)>;$')
 
 
-def main(compiled, include):
+def read_scopes(compiled):
+    """Scopes of a compiled design by key: name, module, parent key, and integer parameters."""
     scopes = {}
+    current = None
     with open(compiled) as lines:
         for line in lines:
             if line.startswith('S_0x') and ' .scope ' in line:
                 match = SCOPE.match(line.rstrip('\n'))
                 if not match:
                     sys.exit(f'unparsed scope line: {line.strip()}')
-                key, name, kind, parent = match.groups()
-                scopes[key] = (name, kind, parent)
+                current, name, kind, parent = match.groups()
+                scopes[current] = (name, kind, parent, {})
+            elif line.startswith('P_0x') and ' .param/l ' in line and current is not None:
+                match = PARAMETER.match(line.rstrip('\n'))
+                if match:
+                    name, signed, bits = match.groups()
+                    scopes[current][3][name] = None if set(bits) - {'0', '1'} else \
+                        int(bits, 2) - (1 << len(bits) if signed and bits[0] == '1' else 0)
+    return scopes
 
-    def path(key):
-        name, kind, parent = scopes[key]
-        if parent is None:
-            return 'dut'
-        return f'{path(parent)}.{name}'
 
-    gates = sorted(path(key) for key, (name, kind, parent) in scopes.items() if kind == 'porpoise_clock_gate')
+def scope_path(scopes, key):
+    name, kind, parent, parameters = scopes[key]
+    return name if parent is None else f'{scope_path(scopes, parent)}.{name}'
+
+
+def main(compiled, include):
+    scopes = read_scopes(compiled)
+    roots = [key for key, (name, kind, parent, parameters) in scopes.items() if kind == 'porpoise_fec' and parent is None]
+    if len(roots) != 1:
+        sys.exit(f'{len(roots)} porpoise_fec roots in {compiled}')
+    root = scope_path(scopes, roots[0])
+
+    gates = sorted('dut' + scope_path(scopes, key)[len(root):]
+                   for key, (name, kind, parent, parameters) in scopes.items() if kind == 'porpoise_clock_gate')
     if not gates:
         sys.exit(f'no porpoise_clock_gate scope in {compiled}')
 

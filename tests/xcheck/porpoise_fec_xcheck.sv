@@ -1,9 +1,11 @@
-module porpoise_fec_xcheck;
+// MATCH_UNITS is given by tests/xcheck/run: the value with which synthesis builds the block
+module porpoise_fec_xcheck #(
+  parameter int MATCH_UNITS = 0
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MATCH_UNITS = 8;
   localparam realtime CORE_HALF_PERIOD = 0.5ns;
   localparam realtime FABRIC_HALF_PERIOD = 2.0ns;
   localparam realtime FABRIC_PHASE = 1.37ns;
@@ -17,6 +19,8 @@ module porpoise_fec_xcheck;
   localparam logic [3:0] OPCODE_READ = 4'd2;
   localparam logic [31:0] ID_VALUE = 32'h5046_4543;
   localparam logic [31:0] CONFIG_VALUE = (32'd580 << 16) | (32'd4 << 8) | 32'(MATCH_UNITS);
+  localparam logic [31:0] UNIT_SET = (32'd1 << MATCH_UNITS) - 32'd1;
+  localparam logic [11:0] FIRST_UNMAPPED_UNIT = 12'h100 + 12'(8 * MATCH_UNITS);
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -186,6 +190,7 @@ module porpoise_fec_xcheck;
     sending = 1'b0;
   endtask
 
+  // header is the response header expected, words 2 for a header and a data word, 1 for a header alone
   task automatic expect_response(input logic [31:0] header, input int words, output logic [31:0] data);
     int waited;
     waited = 0;
@@ -221,6 +226,16 @@ module porpoise_fec_xcheck;
     if (!$isunknown(data) && data !== expected) fail($sformatf("address %h reads %h, expected %h", address, data, expected));
   endtask
 
+  // unmapped: status 1, no data word
+  task automatic read_unmapped(input logic [11:0] address);
+    logic [31:0] header;
+    logic [31:0] data;
+    header = {OPCODE_READ, 4'd0, 8'(accesses), 4'd0, address};
+    accesses++;
+    send(header, 1'b1);
+    expect_response({header[31:28], 4'd1, header[23:0]}, 1, data);
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] header;
     logic [31:0] data;
@@ -231,8 +246,9 @@ module porpoise_fec_xcheck;
     expect_response(header, 1, data);
   endtask
 
-  // reset, then a few accesses across the register map
+  // reset, then a few accesses across the register map, which has MATCH_UNITS units
   initial begin
+    if (MATCH_UNITS < 4 || MATCH_UNITS > 12) fail($sformatf("MATCH_UNITS is %0d, not 4 to 12", MATCH_UNITS));
     #(RESET_TIME);
     released = 1'b1;
     core_rst_n = 1'b1;
@@ -250,7 +266,12 @@ module porpoise_fec_xcheck;
     for (int r = 0; r < 6; r++) begin
       read_register(12'h100 + 12'(r), 32'd0);
       read_register(12'h100 + 12'(8 * (MATCH_UNITS - 1) + r), 32'd0);
+      read_unmapped(FIRST_UNMAPPED_UNIT + 12'(r));
     end
+    write_register(12'h011, 32'h0000_0FFF);
+    read_register(12'h011, UNIT_SET);
+    write_register(12'h011, 32'd0);
+    read_register(12'h011, 32'd0);
     write_register(12'h010, 32'h0000_0301);
     read_register(12'h002, 32'h0000_0002);
     read_register(12'h010, 32'h0000_0301);
