@@ -14,8 +14,17 @@ LEVELS = 4
 FIRST_SCRAMBLED_BYTE = 6
 LAST_VALID_COLUMN = 4073
 COUNTER_LIMIT = 0xFFFFFFFF
+ROW_SPAN_LIMIT = 299
+ALL_CODEWORDS = 0xFFFF
+
+# a trigger settings write reaches the words output from 4 cycles after its execute cycle, and
+# each word output from 4 cycles before it on meets the old or the new value whole
+WRITE_SPLITS = range(-4, 5)
 
 ID_VALUE = 0x50464543
+
+ADDRESS_TRIG_CONTROL = 0x010
+ADDRESS_LEVEL = 0x011
 
 OPCODE_WRITE = 1
 OPCODE_READ = 2
@@ -30,6 +39,15 @@ BOTH_RESETS = 3
 
 class ScheduleError(Exception):
     """Traffic outside the line rules that the block relies on."""
+
+
+@dataclass
+class TimedWrite:
+    """A register write executed in `cycle`, first seen by the word output at cycle + split or later."""
+    cycle: int
+    address: int
+    data: int
+    split: int = WRITE_SPLITS[-1]
 
 
 @dataclass
@@ -208,6 +226,11 @@ class DecodedRow:
     uncorrectable: int
 
 
+def blank_row():
+    """Outcome of a row that spans more than the row schedule allows: zero data, every codeword flagged."""
+    return DecodedRow([bytes(WORD_BYTES)] * WORDS_PER_ROW, [0] * WORDS_PER_ROW, ALL_CODEWORDS)
+
+
 @dataclass
 class Admitted:
     cycle: int
@@ -270,8 +293,12 @@ class Block:
 
     # traffic
 
-    def run(self, entries, events=(), assert_delay=0, release_delay=0, keep_window=False):
-        """Process the traffic phase; entries are (valid, 16-byte word) per cycle."""
+    def run(self, entries, events=(), assert_delay=0, release_delay=0, keep_window=False, writes=()):
+        """Process the traffic phase; entries are (valid, 16-byte word) per cycle, writes are TimedWrite."""
+        trigger_settings = range(ADDRESS_TRIG_CONTROL, ADDRESS_LEVEL + LEVELS)
+        for write in writes:
+            if write.address not in trigger_settings or write.split not in WRITE_SPLITS:
+                raise ValueError(f"timed write to {write.address:#05x} with split {write.split}")
         windows = []
         for kind, cycle in events:
             if kind in (CORE_RESET, BOTH_RESETS):
@@ -303,15 +330,16 @@ class Block:
 
         rows = self._rows(admitted)
 
-        # back end events in cycle order
+        # back end events in cycle order, a write ahead of the words output in its cycle
         timeline = [(start, 0, None) for start in reset_starts]
         timeline += [(cycle + 5, 1, None) for cycle in losses]
+        timeline += [(write.cycle + write.split, 2, write) for write in writes]
         for row_index, row_words in enumerate(rows):
             for item in row_words:
                 output_cycle = item.cycle + LATENCY
                 if any(item.cycle < start <= output_cycle for start in reset_starts):
                     continue
-                timeline.append((output_cycle, 2, (item, row_index)))
+                timeline.append((output_cycle, 3, (item, row_index)))
         timeline.sort(key=lambda entry: (entry[0], entry[1]))
 
         decoded_rows = {}
@@ -327,10 +355,13 @@ class Block:
             if kind == 1:
                 self.registers.count("frame_loss", 1)
                 continue
+            if kind == 2:
+                self.registers.write(payload.address, payload.data)
+                continue
             item, row_index = payload
             if row_index not in decoded_rows:
-                previous_row_end = self._check_row(rows[row_index], previous_row_end)
-                decoded_rows[row_index] = self.decode_row(rows[row_index])
+                previous_row_end, overlong = self._check_row(rows[row_index], previous_row_end)
+                decoded_rows[row_index] = blank_row() if overlong else self.decode_row(rows[row_index])
             output, fired = self._output(item, decoded_rows[row_index])
             outputs.append(output)
             if fired:
@@ -358,15 +389,14 @@ class Block:
         return rows
 
     def _check_row(self, row_words, previous_row_end):
+        """End cycle of a row, and whether it spans more cycles than a row can be decoded in."""
         first = row_words[0]
         if len(row_words) != WORDS_PER_ROW or first.frame_word % WORDS_PER_ROW:
             raise ScheduleError(f"partial row output from cycle {first.cycle}")
         end = row_words[-1].cycle
-        if end - first.cycle > 299:
-            raise ScheduleError(f"row from cycle {first.cycle} takes {end - first.cycle + 1} cycles")
         if previous_row_end is not None and end - previous_row_end < 256:
             raise ScheduleError(f"rows ending at {previous_row_end} and {end} are too close")
-        return end
+        return end, end - first.cycle > ROW_SPAN_LIMIT
 
     def decode_row(self, row_words):
         """Descramble and correct one row of 255 aligned words."""

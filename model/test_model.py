@@ -386,3 +386,201 @@ def test_absent_match_units():
             assert model.registers.write(address, 0xFFFFFFFF) == block.STATUS_UNMAPPED
             assert model.registers.read(address, False) == (block.STATUS_UNMAPPED, 0)
     assert model.registers.read(0x100, False) == (block.STATUS_OK, 0)
+
+
+# rows that span more than the row schedule allows
+
+def spaced_rows(gaps, frames=3, offset=3):
+    """Entries with one idle cycle ahead of every row, and gaps {(frame, frame word): idle cycles} before words."""
+    rng = random.Random(12)
+    stream = line.Line(rng)
+    stream.align(offset, minimum=40)
+    starts = []
+    contents = []
+    for index in range(frames):
+        frame = line.build_frame(rng, 0x30 + index)
+        starts.append(stream.add(line.line_frame(frame, line.random_errors(rng, lambda row, codeword: 2))))
+        contents.append(frame)
+    idle = {}
+    for start in starts:
+        for frame_word in range(0, framer.WORDS_PER_FRAME, framer.WORDS_PER_ROW):
+            idle[stream.completing_word(start, frame_word)] = 1
+    for (frame, frame_word), count in gaps.items():
+        index = stream.completing_word(starts[frame], frame_word)
+        idle[index] = idle.get(index, 0) + count
+    entries = []
+    for index, word in enumerate(stream.words()):
+        entries += [(0, bytes(16))] * idle.get(index, 0)
+        entries.append((1, word))
+    entries += [(0, bytes(16))] * 600
+    return entries, contents
+
+
+def output_rows(outputs):
+    rows = [outputs[i:i + framer.WORDS_PER_ROW] for i in range(0, len(outputs), framer.WORDS_PER_ROW)]
+    assert all(row[0].word == 0 and len(row) == framer.WORDS_PER_ROW for row in rows)
+    return rows
+
+
+def test_overlong_row_leaves_blank():
+    gaps = {(1, 255 + 100): 46, (1, 510 + 100): 45, (2, 7): 300}
+    entries, contents = spaced_rows(gaps)
+    model = block.Block()
+    model.registers.units[0] = block.MatchUnit(0, (1 << 64) - 1, 1601, 1, True)
+    model.registers.level_set[0] = 1
+    model.registers.arm()
+    result = model.run(entries)
+
+    rows = output_rows(result.outputs)
+    assert len(rows) == 8
+    spans = [row[-1].cycle - row[0].cycle for row in rows]
+    assert spans == [254, 300, 299, 254, 554, 254, 254, 254]
+    blank = [span > 299 for span in spans]
+
+    corrected = 0
+    for index, row in enumerate(rows):
+        frame = contents[1 + index // 4]
+        for output in row:
+            assert output.row == index % 4
+            if blank[index]:
+                assert output.data == bytes(16)
+                assert (output.corrected, output.uncorrectable) == (0, 0xFFFF)
+            else:
+                frame_word = 255 * output.row + output.word
+                assert output.data == bytes(frame[16 * frame_word:16 * frame_word + 16])
+                assert output.uncorrectable == 0
+                corrected += bin(output.corrected).count("1")
+            assert output.mfas == (0 if index >= 4 else frame[6])
+
+    # the rows that decode carry two errors in every codeword
+    assert corrected == 6 * 16 * 2
+    assert model.registers.corrected == corrected
+    assert model.registers.uncorrectable == 2 * 16
+
+    # the unit compares zeros with the blank row's field (row 2, word 100) and fires there
+    assert result.triggers == [rows[1][100].cycle + block.TRIG_DELAY]
+
+
+def test_overlong_row_boundary():
+    for gap, blank in ((45, False), (46, True)):
+        entries, _ = spaced_rows({(1, 3 * 255 + 254): gap})
+        rows = output_rows(block.Block().run(entries).outputs)
+        assert rows[3][-1].cycle - rows[3][0].cycle == 254 + gap
+        assert (rows[3][0].uncorrectable == 0xFFFF) == blank
+        assert all(row[0].uncorrectable == 0 for index, row in enumerate(rows) if index != 3)
+
+
+def test_rows_too_close_still_raise():
+    entries, _ = spaced_rows({})
+    packed = [entry for entry in entries[:-600] if entry[0]] + entries[-600:]
+    with pytest.raises(block.ScheduleError, match="too close"):
+        block.Block().run(packed)
+
+
+# trigger settings writes timed against the words
+
+def timed_entries(frames):
+    rng = random.Random(13)
+    stream = line.Line(rng)
+    stream.align(5, minimum=40)
+    for index in range(frames):
+        stream.add(line.line_frame(line.build_frame(rng, index)))
+    return line.Traffic(rng, stream.words()).entries
+
+
+def field_hits(units):
+    """Match units 0 to units-1 hit word 200 of frame rows 0 to units-1, whatever the data."""
+    model = block.Block()
+    for unit in range(units):
+        model.registers.units[unit] = block.MatchUnit(0, 0, 16 * 200 + 1, unit, True)
+    return model
+
+
+def hit_cycles(entries):
+    """Output cycles of word 200 of rows 0 to 3, by row."""
+    outputs = block.Block().run(entries).outputs
+    return [[output.cycle for output in outputs if output.row == row and output.word == 200] for row in range(4)]
+
+
+def timed_outcomes(setup, entries, writes, timed):
+    """(split, trigger cycles, registers) for every split of the write `timed`, the others splitting at 0."""
+    cache = {}
+    outcomes = []
+    for split in block.WRITE_SPLITS:
+        model = setup()
+        model.decode_cache = cache
+        cycle, address, data = timed
+        result = model.run(entries, writes=[block.TimedWrite(*write, 0) for write in writes]
+                           + [block.TimedWrite(cycle, address, data, split)])
+        outcomes.append((split, result.triggers, model.registers))
+    return outcomes
+
+
+def test_level_write_meets_words_whole():
+    # unit 0 hits once a frame, and LEVEL0 moves from unit 1 with COUNT 1 to unit 0 with COUNT 3
+    entries = timed_entries(5)
+    cycles = hit_cycles(entries)[0]
+    c = cycles[0]
+    old_first = [cycles[3] + block.TRIG_DELAY]
+    new_first = [cycles[2] + block.TRIG_DELAY]
+
+    def setup():
+        model = field_hits(1)
+        model.registers.write(0x011, 0x0001_0002)
+        model.registers.write(0x010, 0x0000_0001)
+        return model
+
+    seen = {}
+    for x in range(c - 5, c + 6):
+        for split, triggers, _ in timed_outcomes(setup, entries, [], (x, 0x011, 0x0003_0001)):
+            assert triggers == (new_first if c >= x + split else old_first)
+            seen.setdefault(x, set()).add(triggers[0])
+    for x, triggers in seen.items():
+        if x <= c - 4:
+            assert triggers == set(new_first)
+        elif x >= c + 5:
+            assert triggers == set(old_first)
+        else:
+            assert triggers == set(old_first + new_first)
+
+
+@pytest.mark.parametrize("last", [1, 2, 3])
+@pytest.mark.parametrize("arm", [True, False])
+def test_arm_write_meets_words_whole(last, arm):
+    # every level counts every unit once, and the word of unit 3 in the second output frame completes level `last`
+    entries = timed_entries(3)
+    cycles = hit_cycles(entries)
+    c = cycles[3][1]
+    # the arm write follows the hit ahead of the one that completes level 0
+    before = 2 - last
+    first_arm = (cycles[before % 4][int(before >= 0)] + 20, 0x010, 0x001 | last << 8)
+
+    def setup():
+        model = field_hits(4)
+        for level in range(4):
+            model.registers.write(0x011 + level, 0x0001_000F)
+        return model
+
+    for x in range(c - 4, c + 7):
+        orders = set()
+        for split, triggers, registers in timed_outcomes(setup, entries, [first_arm], (x, 0x010, int(arm) | last << 8)):
+            status = (registers.armed, registers.fired, registers.level)
+            if c < x + split:
+                assert triggers == [c + block.TRIG_DELAY]
+                assert status == ((True, False, 0) if arm else (False, True, last))
+                orders.add("word")
+            else:
+                assert triggers == []
+                assert status == ((True, False, 1) if arm else (False, False, last))
+                orders.add("write")
+        assert orders == ({"write"} if x <= c - 4 else {"word"} if x >= c + 5 else {"word", "write"})
+
+
+def test_timed_write_rules():
+    model = block.Block()
+    with pytest.raises(ValueError):
+        model.run([], writes=[block.TimedWrite(10, 0x104, 1, 0)])
+    with pytest.raises(ValueError):
+        model.run([], writes=[block.TimedWrite(10, 0x011, 1, 5)])
+    with pytest.raises(ValueError):
+        model.run([], writes=[block.TimedWrite(10, 0x010, 1, -5)])
