@@ -8,7 +8,7 @@ top level needs to place, connect, clock, supply and time the copies without rea
 The figures below come from the views of release 1.1 where a section says so: release run 4, ``make
 signoff`` of d450a8b from an empty build in a clean clone, flow variant ``base``, with its views written by
 ``make views-only`` at 04630a2 (runs/release_run3.rst). The whole sign-off on its results at 7e27640
-ended SIGNOFF PASS with 27 checks passed: setup +10.8 ps at SS, hold +3.1 ps at FF, core_clk port skew 47.3 ps at SS, no slew or
+ended SIGNOFF PASS with 27 checks passed: setup +10.8 ps at SS and hold +3.1 ps at FF (estimates, see Power), core_clk port skew 47.3 ps at SS, no slew or
 capacitance pin over its limit, routing, drc, lvs and ir among them. The clock latencies, power and drop
 below, the per-bus margins and the boundary slacks are release 1.1's, from the views' model checks
 (``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check`` of its build). The block's
@@ -331,7 +331,10 @@ south and west of a VDD bump of the ASIC's grid. A copy placed otherwise needs i
 with its own points.
 
 At SS, with the testbench workload at 1.0 GHz, one copy takes 57.05 mW, 19.32 mW of it in the row buffers
-(release run 4, sign-off's power check; release 1.0: 56.75 mW). The static drop from the bumps to the cells
+(release run 4, sign-off's power check; release 1.0: 56.75 mW). These figures and the block's setup and hold
+slack at SS and FF are estimates, because the row buffers enter them through the typical-only
+``fakeram_256x128`` Liberty model. It has one condition, 0.7 V and 25 C, and the constraints derate its
+delays by 10% at both corners. The static drop from the bumps to the cells
 is 1.75% on VDD (11.0 mV) and 1.11% on VSS (7 mV) in the same run, against the specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
 package up to the bumps adds to it.
 

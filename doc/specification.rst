@@ -310,9 +310,9 @@ syndrome banks, the solver, the root counter, the store banks, the lanes, the ma
 file. Each enable includes the synchronized reset of its domain, and the test enable is ``scan_en`` or
 ``test_mode``.
 
-Signals crossing between the clocks are the request and acknowledge of the control handshake and the reset
-state of each domain, each through a two-flop synchronizer. The held request and response fields are
-sampled only after the handshake shows them stable, and every crossing path is bounded at 1.0 ns.
+Signals crossing between the clocks are the request and acknowledge of the control handshake and the core's
+reset state, each through a two-flop synchronizer. The held request and response fields are sampled only
+after the handshake shows them stable, and every crossing path is bounded at 1.0 ns.
 
 Clock tree
 ~~~~~~~~~~
@@ -473,11 +473,14 @@ Resets
 
 Each reset port is synchronized by two flops in its own domain and used as a synchronous reset, because no
 ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the pin bypasses the synchronizer so that scan
-capture can reset the logic. Each domain's reset state is also synchronized into the other domain.
+capture can reset the logic. The core's reset state is also synchronized into the fabric domain. A fabric
+reset reaches the core only by clearing the handshake's request.
 
 Either reset must be held for at least 64 ns (16 ``fabric_clk`` cycles) with both clocks running. That covers
-the two synchronizer stages of each domain, the two stages of the other domain that must see the reset, and
-the return of the handshake to idle.
+the two synchronizer stages of the reset's own domain and the return of the handshake to idle. For a core
+reset, the fabric side must see the reset through two stages of its own and drop the request while the core
+is still held. For a fabric reset, the core must see the request fall through its two request stages and
+drop the acknowledge while the fabric side is still held.
 
 .. list-table::
    :header-rows: 1

@@ -23,14 +23,14 @@ runs/releases.rst.
 
 | Target | Specification | Release 1.1 (release run 4) |
 |---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | +10.8 ps at SS on extracted routed wires, func; output ports +35.3 ps; shift +744.1 ps |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | +3.1 ps at FF, +11.9 ps at TT, +14.4 ps at SS, both modes |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | estimate: +10.8 ps at SS on extracted routed wires, func; output ports +35.3 ps; shift +744.1 ps (row buffer paths on the typical-only `fakeram_256x128` Liberty model, one condition of 0.7 V and 25 C, its delays derated by 10% in the constraints) |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | estimate: +3.1 ps at FF, +11.9 ps at TT, +14.4 ps at SS, both modes (row buffer paths on the same model) |
 | detailed routing | no DRC marker | 0 router markers after 13 passes; routing check 0 violations, 0 shorts, 0 of 96,800 nets open, no net above M7 |
 | drc, lvs | no class beyond a stock block's; no short | drc passed (258 rules), lvs passed (7 of 7) |
 | clocks | port registers within 50 ps of the mean; clock slew 60 ps | core_clk port skew 47.3 ps at SS, 35.5 ps at TT, 35.7 ps at FF; clock slew 43.8 ps |
 | slew, capacitance | 320 ps; Liberty capacitance | 0 pins over at SS, TT and FF; worst slew 308 ps at SS, worst load 15.2 fF of 23.0 fF |
 | static IR drop | 3% per rail | 1.75% VDD (11.0 mV), 1.11% VSS (7 mV) |
-| power | recorded | 57.05 mW at SS on the workload, row buffers 19.32 mW |
+| power | recorded | estimate: 57.05 mW at SS on the workload, row buffers 19.32 mW (the row buffers' power from the typical-only `fakeram_256x128` model at 0.7 V and 25 C) |
 | SLVT share | at most 28% | 1.12% (1,076 of 96,109 cells; own check) |
 | latency, throughput | N <= 584 fixed; one row per 256 cycles | 580 cycles; 256 cycles per row |
 | outline, die goal | frozen 274.752 x 139.860 um | die 38,427 um2 (goal met), utilization 53.98% |
