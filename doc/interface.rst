@@ -92,7 +92,8 @@ Ports
      - out
      - 1
      - core
-     - The aligner is in frame. This is a status level, registered but not delayed with the data.
+     - The aligner is in frame. This is a status level, registered but not delayed with the data. It changes
+       5 cycles after the input word at which the aligner enters or leaves the in-frame state.
    * - ``dec_corrected``
      - out
      - 16
@@ -174,7 +175,8 @@ Line input and decoded output
 -----------------------------
 
 A word is taken in every cycle in which ``rx_valid`` is high. The line must deliver each OTU4 row of 255 words
-within 300 cycles and leave at least one idle cycle in any 256. Frame alignment, descrambling and decoding are
+within 300 cycles, counted from the input word that completes the row's first word to the one that completes
+its last, and leave at least one idle cycle in any 256. Frame alignment, descrambling and decoding are
 described in the specification.
 
 Only words of an OTU4 frame that the aligner has admitted in frame are output, each exactly **N = 580**
@@ -246,16 +248,21 @@ Every other response is the header alone with ``last`` high.
    * - read or write of an unmapped address
      - Nothing changes, status 1, no data word.
    * - opcode other than 1 or 2
-     - Malformed. Words are taken up to and including the one with ``last`` high, nothing changes, status 2.
+     - Malformed. Words are taken up to and including the one with ``last`` high, nothing changes, status 2
+       whatever the address.
    * - write header with ``last`` high
      - Truncated, so malformed as above.
    * - packet longer than its opcode's length
      - Malformed as above. No access is made even though the first words were well formed.
 
 One access is handled at a time. ``ctl_in_ready`` falls in the cycle after the last word of a request is taken
-and rises again after the last word of its response has been taken. While ``ctl_out_valid`` is high and
-``ctl_out_ready`` is low, the response word and ``ctl_out_last`` stay unchanged. The order of responses is the
-order of requests.
+and rises again after the last word of its response has been taken. It stays high between the words of a
+request. The response header of a read or write is offered 4 or 5 ``fabric_clk`` cycles after the request's
+last word is taken, or one cycle later when the request is sampled one edge late (Meeting rules). A malformed
+packet does not reach the core, and its response is offered from the edge that takes its last word.
+``ctl_in_ready`` rises within 3 ``fabric_clk`` cycles after the response's last word is taken. While
+``ctl_out_valid`` is high and ``ctl_out_ready`` is low, the response word and ``ctl_out_last`` stay unchanged.
+The order of responses is the order of requests.
 
 Registers
 ---------
@@ -281,9 +288,10 @@ Registers are 32 bits wide at word addresses. Unused bits read 0, and every read
    * - 0x002
      - STATUS
      - read only
-     - [0] in frame, [1] armed, [2] fired, [5:4] current trigger level. After a fire or a disarm the level
-       field keeps the level at which the sequencer stopped. Fired stays set until arm is written with 1, and
-       a write of arm = 0 leaves it unchanged.
+     - [0] in frame (for a read executed in cycle X, the state after the input word of cycle X-4), [1] armed,
+       [2] fired, [5:4] current trigger level. After a fire or a disarm the level field keeps the level at
+       which the sequencer stopped. Fired stays set until arm is written with 1, and a write of arm = 0 leaves
+       it unchanged.
    * - 0x003
      - CORRECTED
      - read, write clears
@@ -305,7 +313,8 @@ Registers are 32 bits wide at word addresses. Unused bits read 0, and every read
      - LEVEL l, l = 0 to 3
      - read-write
      - [11:0] SET, the match units whose hits this level counts (bits at or above ``MATCH_UNITS`` read 0).
-       [23:16] COUNT, the number of hits that completes the level (0 acts as 1).
+       [23:16] COUNT, the number of hits that completes the level (0 acts as 1). A COUNT written below the
+       hits that the current level has already counted completes the level on its next hit.
    * - 0x100 + 8u
      - MATCH u VALUE_HI
      - read-write
@@ -337,9 +346,10 @@ Match units
 ~~~~~~~~~~~
 
 The field of unit u is the eight corrected output bytes at columns COLUMN to COLUMN+7 of row ROW. Its last
-byte is in word (COLUMN+6) div 16 at byte position (COLUMN+6) mod 16, which is the hit's key. The unit hits on
-the output word that holds the last byte when ENABLE is set, the masked bytes equal VALUE, and the masked
-``dec_mfas`` of that word equals the masked MFAS value. A COLUMN of 0 or above 4073 never hits.
+byte is in word (COLUMN+6) div 16 at byte position (COLUMN+6) mod 16, and that byte position alone is the
+hit's key. The unit hits on the output word that holds the last byte when ENABLE is set, the masked bytes
+equal VALUE, and the masked ``dec_mfas`` of that word equals the masked MFAS value. A COLUMN of 0 or above
+4073 never hits.
 
 Trigger sequencer
 ~~~~~~~~~~~~~~~~~
@@ -357,9 +367,9 @@ Meeting rules
 An access reaches the core registers through the request synchronizer. Counting the ``core_clk`` rising edges
 that follow the ``fabric_clk`` edge at which the last word of the request is taken, the synchronizer samples the
 request at edge 1, the access is loaded at edge 3 and decoded in the cycle that edge 3 starts, and it is executed
-in the cycle that edge 4 starts, the execute cycle. A written register holds its new value from edge 5. When the
-``fabric_clk`` edge comes within the synchronizer's resolving time of the next ``core_clk`` edge, the request can
-be sampled one edge later, which delays every later step by one cycle.
+in the cycle that edge 4 starts, the execute cycle (X below). A written register holds its new value from
+edge 5. When the ``fabric_clk`` edge comes within the synchronizer's resolving time of the next ``core_clk``
+edge, the request can be sampled one edge later, which delays every later step by one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -368,18 +378,29 @@ be sampled one edge later, which delays every later step by one cycle.
    * - Requests that meet
      - Outcome
    * - counter clear and an increment in the same cycle
-     - The counter holds that cycle's increment.
+     - The counter holds that cycle's increment, which is that of the word output in the cycle before
+       (CORRECTED, UNCORRECTABLE) or of the loss at the input word four cycles before (FRAME_LOSS). A clear
+       executed in X thus keeps the count of the word output in X-1.
    * - counter read while it counts
-     - The read returns the value before that cycle's increment, and no increment is lost.
+     - The read returns the value before that cycle's increment, and no increment is lost. A read executed
+       in X thus counts the words output up to X-2, or for FRAME_LOSS the losses at input words up to X-5.
    * - settings write to a match unit while words are matched
      - The word output in the execute cycle is compared with the old setting, and every word output from
        edge 5 on with the new one. A POSITION write that changes the unit's key orders the hits of the word
        output in the execute cycle by the new key, although that word is compared at the old position.
-   * - settings write to a level or to LAST while words are matched
-     - Words output 4 or more cycles after the execute cycle use the new setting. For words already in the
-       trigger pipeline the order is free.
+   * - settings write to a level while words are matched
+     - SET and COUNT are applied together. Words output up to X-5 use the old setting and words from X+4
+       the new one, and each word in between sees one of the two whole.
+   * - arm or disarm write (TRIG_CONTROL, with LAST) while words are matched
+     - The same rule holds. Words output up to X-5 are finished by the old sequence, with the old LAST, and
+       can still make ``trig_fire`` pulse. Words from X+4 count in the new sequence, or in none after a
+       disarm, and each word in between counts whole in one of the two. After a disarm, words that the old
+       sequence finishes can still complete levels or fire, and STATUS then shows fired set and armed clear.
    * - arm write in the cycle in which the sequencer fires
      - ``trig_fire`` still pulses, and the sequencer is left armed at level 0 with fired clear.
+   * - STATUS or TRIG_CONTROL read while words are matched
+     - A read executed in X reflects every word output up to X-6 and none output after X-3. It may see a
+       word in between with only some of its hits applied.
    * - request on ``ctl_in`` while a response is pending
      - Not accepted (``ctl_in_ready`` low) until the response has been taken.
 
@@ -395,18 +416,28 @@ Either reset must be held low for at least 64 ns with both clocks running.
    * - Reset
      - Seen at the ports
    * - ``core_rst_n``
-     - ``dec_valid``, ``dec_locked`` and ``trig_fire`` are low from the third ``core_clk`` edge after the reset
-       is sampled until a new frame is confirmed after the reset ends. Registers and counters return to their
-       reset values. A request already handed to the core is answered with status 3. A packet still arriving
-       pauses with ``ctl_in_ready`` low and is executed after the reset. A finished response that has not been
-       taken is held with ``ctl_out_valid`` low and offered again unchanged once the fabric side has seen the
-       core leave reset.
+     - ``dec_valid``, ``dec_locked`` and ``trig_fire`` are low from the third ``core_clk`` edge after the
+       assertion until a new frame is confirmed after the reset ends. Registers and counters return to their
+       reset values. ``ctl_in_ready`` and ``ctl_out_valid`` are low from the fourth ``fabric_clk`` edge after
+       the assertion at the latest until the fabric side has seen the core leave reset. A packet still
+       arriving pauses and is executed after the reset. A request whose last word was taken before
+       ``ctl_in_ready`` fell, and whose response had not started when the reset was asserted, is answered with
+       status 3. Where the core executed it before the reset, its usual response (status 0 or 1) may come
+       instead, and the reset still clears what a write set. Every response, status 3 included, is offered
+       once the fabric side has seen the core leave reset, and one that had started is offered again
+       unchanged. The first line word taken after the release is the one at the pins in the cycle that the
+       second ``core_clk`` edge after the release starts. The aligner's window starts empty, so that word is
+       searched at offset 16 alone.
    * - ``fabric_rst_n``
-     - ``ctl_in_ready`` and ``ctl_out_valid`` are low during the reset, a pending response is dropped, and the
-       core registers keep their values, except where the core had already started an access, which then
-       completes. The next request is taken once ``ctl_in_ready`` rises.
+     - ``ctl_in_ready`` and ``ctl_out_valid`` are low from the third ``fabric_clk`` edge after the assertion, a
+       pending response is dropped, and the core registers keep their values, except where the core had
+       already started an access, which then completes. The next request is taken once ``ctl_in_ready``
+       rises.
    * - both
      - As both rows above.
+
+Edges are counted from the first one after the assertion or release. An assertion or release within a
+synchronizer's resolving time of an edge can be seen one edge later.
 
 Test
 ----

@@ -155,9 +155,10 @@ Row schedule and latency
 ------------------------
 
 Times are in core cycles. A word at the west pins in cycle t is in the input register in t+1, in the two
-aligner stages in t+2 and t+3, and leaves the descrambler register in t+4. For a row, t0 is the cycle of its
-first word at the pins and e that of its last. The line guarantees e - t0 of at most 299 and at least one
-idle cycle in any 256, so the last words of two rows are at least 256 cycles apart.
+aligner stages in t+2 and t+3, and leaves the descrambler register in t+4. For a row, t0 and e are the cycles
+of the input words that complete its first and its last word. The line guarantees e - t0 of at most 299 for
+its own rows and at least one idle cycle in any 256, so the last words of two rows are at least 256 cycles
+apart.
 
 .. list-table:: Row schedule
    :header-rows: 1
