@@ -190,6 +190,12 @@ leaves uncorrected, and its ``dec_corrected[k]`` stays low. ``dec_mfas`` carries
 (frame byte 6) on every word of the frame, including word 0 of row 1 itself. It is 0 after a core reset until
 the first frame leaves.
 
+A row that the aligner admits over more than 300 cycles, which can happen for up to four frames after a slip,
+cannot be corrected within N. Each of its 255 words still leaves N cycles after the input word that completes
+it, with ``dec_valid``, ``dec_row`` and ``dec_word`` as for any row, ``dec_data`` zero, ``dec_corrected`` 0 and
+``dec_uncorrectable`` 0xFFFF. When it is row 1 of its frame, ``dec_mfas`` is 0 on the words of that frame.
+UNCORRECTABLE gains 16 for the row and CORRECTED nothing, and the match units see its zero data.
+
 Control packets
 ---------------
 

@@ -191,7 +191,7 @@ With e = t0+299 this must follow e+272, so N - 8 >= 299 + 272, which gives N >= 
 the valid pattern. This is within the specification's limit of 584 and leaves one cycle of margin on the
 store.
 
-.. list-table:: Storage margins
+.. list-table:: Storage margins of a row with e - t0 <= 299
    :header-rows: 1
    :widths: 22 39 39
 
@@ -207,6 +207,13 @@ store.
    * - row buffer
      - read until e+576
      - row r+4 from t0+1024 at the earliest, which is after e+725
+
+After a slip the aligner keeps admitting frames at the old alignment for up to four frames, and their rows
+straddle the line's rows, so an admitted row can span more than 299 cycles. Such a row cannot be corrected
+within N. The latency line counts each row's span as the row is written and marks a row that is still open
+300 cycles after its first word. A marked row's buffer is never read, and its lanes load no locators and
+force their flags, so its words leave at N as zeros with every codeword flagged, and no cycle reads and
+writes one row buffer. Every other row keeps the schedule above.
 
 The block sustains one row every 256 cycles, 128 Gb/s at 1.0 GHz, against OTU4's 111.8 Gb/s (an average of
 292 cycles a row at the line rate).
