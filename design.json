@@ -66,15 +66,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=errors",
+      "+test=errors,level_start_order",
       "+test=offsets_a",
       "+test=offsets_b",
-      "+test=relock",
-      "+test=gaps",
+      "+test=relock,slip_pause",
+      "+test=gaps,slip_budget",
       "+test=registers",
-      "+test=trigger,settings_order",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=trigger,settings_order,level_order",
+      "+test=core_reset,arm_order",
+      "+test=fabric_reset,disarm_order",
       "+test=reset_sweep",
       "+test=reset_sweep +seed=2"
     ]
