@@ -89,6 +89,67 @@ proc grt_margin_pins {label} {
   return [list $rest $clock $ports]
 }
 
+# routes of the clock nets from their own routing (flow/global_route.tcl) in place of the stage's
+# routing of every net; segment files hold a net's name, then its segments between lines "(" and ")"
+proc grt_read_segments {path} {
+  set routes [dict create]
+  set order {}
+  set chan [open $path]
+  while {[gets $chan name] >= 0} {
+    if {[gets $chan open] < 0 || $open ne "("} {
+      error "global route: $path: no segment list after $name"
+    }
+    set segments {}
+    while {1} {
+      if {[gets $chan line] < 0} {
+        error "global route: $path ends inside the segments of $name"
+      }
+      if {$line eq ")"} {
+        break
+      }
+      lappend segments $line
+    }
+    dict set routes $name $segments
+    lappend order $name
+  }
+  close $chan
+  return [list $order $routes]
+}
+
+proc grt_clock_routes {} {
+  set full $::env(RESULTS_DIR)/5_1_grt_all.segments
+  set merged $::env(RESULTS_DIR)/5_1_grt_merged.segments
+  grt::write_segments $full
+  lassign [grt_read_segments $full] order routes
+  lassign [grt_read_segments $::grt_clock_segments] clock_order clock_routes
+  set taken 0
+  set chan [open $merged w]
+  foreach name $order {
+    set segments [dict get $routes $name]
+    if {[dict exists $clock_routes $name]} {
+      set segments [dict get $clock_routes $name]
+      incr taken
+    }
+    puts $chan $name
+    puts $chan "("
+    foreach line $segments {
+      puts $chan $line
+    }
+    puts $chan ")"
+  }
+  close $chan
+  if {$taken != [llength $clock_order]} {
+    error "global route: [llength $clock_order] nets routed alone, $taken of them found in the stage's routing"
+  }
+  grt::read_segments $merged
+  # the router writes the database's guides at the end of an incremental routing
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file ${::grt_congestion}_clock_routes.rpt
+  puts "global route: $taken nets take their routes from the clock nets' own routing"
+}
+
+grt_clock_routes
+
 # constraints as the repair sessions read them (the port registers' arrivals come from the
 # constraints' own procedures)
 # the port budgets' reference registers are chosen when the constraints are read, so the wires are
