@@ -351,3 +351,44 @@ clock part of at most -8.1 ps, against -24.2 and -19.0 ps on release run 4; acro
 
 Not run: a whole sign-off of trial 4's routed block (drc, lvs, equivalence, the bench on its netlist and
 the rest), and any routing of trials 5 to 9.
+
+Clock nets routed first
+-----------------------
+
+The global-route stage now routes the clock nets alone before the routing of every net, with the signal
+nets set aside (marked special), writes their segments (``grt::write_segments``), and after the routing of
+every net reads those segments back in place of that routing's clock routes (``grt::read_segments``). An
+empty incremental routing then writes the database's guides, which the detailed router follows; a first
+check on the flow's small example design showed that ``read_segments`` alone leaves the old guides in the
+database and that the incremental round replaces them. The router's own usage map still holds the clock
+nets' routes from the routing of every net, so the congestion figures of the later incremental rounds
+leave out the few places where the two routes differ.
+
+Both ways were run on one database, the tree stage of 25f8195 in the release run's clone (build of
+``make signoff``), at SS on the calibrated estimate, before any repair of the global-route stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - tree stage
+     - every net at once
+     - clock nets first
+   * - register clock pin arrivals
+     - 324.7 to 363.7 ps
+     - 323.9 to 424.0 ps
+     - 313.3 to 359.8 ps
+   * - port registers from their mean, worst
+     - 14.8 ps
+     - 42.5 ps (``dec_data[99]``)
+     - 16.2 ps
+   * - wire of the routing
+     -
+     - 1,377,220 um
+     - 1,379,328 um (clock nets alone 51,397 um)
+
+Routed first, the tree keeps its tree-stage shape on the global routes and meets the insertion (400 ps)
+and spread (100 ps) targets there. The routing of every net at once was stopped after its first report,
+and the clock-first variant (``FLOW_VARIANT=cf``) after its first report as well; the release run's own
+global-route stage then ran with the committed change.
