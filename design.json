@@ -71,7 +71,7 @@
       "+test=offsets_b",
       "+test=relock,slip_pause",
       "+test=gaps,slip_budget",
-      "+test=registers",
+      "+test=registers,arm_window_order",
       "+test=trigger,settings_order,level_order",
       "+test=core_reset,arm_order",
       "+test=fabric_reset,disarm_order",
