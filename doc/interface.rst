@@ -175,9 +175,9 @@ Line input and decoded output
 -----------------------------
 
 A word is taken in every cycle in which ``rx_valid`` is high. The line must deliver each OTU4 row of 255 words
-within 300 cycles, counted from the input word that completes the row's first word to the one that completes
-its last, and leave at least one idle cycle in any 256. Frame alignment, descrambling and decoding are
-described in the specification.
+within 300 cycles, so that the input word that completes the row's last word comes at most 299 cycles after
+the one that completes its first, and leave at least one idle cycle in any 256. Frame alignment, descrambling
+and decoding are described in the specification.
 
 Only words of an OTU4 frame that the aligner has admitted in frame are output, each exactly **N = 580**
 cycles after the cycle in which the input word that completes it was at the pins. A word that is completed by
@@ -190,11 +190,12 @@ leaves uncorrected, and its ``dec_corrected[k]`` stays low. ``dec_mfas`` carries
 (frame byte 6) on every word of the frame, including word 0 of row 1 itself. It is 0 after a core reset until
 the first frame leaves.
 
-A row that the aligner admits over more than 300 cycles, which can happen for up to four frames after a slip,
-cannot be corrected within N. Each of its 255 words still leaves N cycles after the input word that completes
-it, with ``dec_valid``, ``dec_row`` and ``dec_word`` as for any row, ``dec_data`` zero, ``dec_corrected`` 0 and
-``dec_uncorrectable`` 0xFFFF. When it is row 1 of its frame, ``dec_mfas`` is 0 on the words of that frame.
-UNCORRECTABLE gains 16 for the row and CORRECTED nothing, and the match units see its zero data.
+A row that the aligner admits with its last word completed more than 299 cycles after its first, which can
+happen for up to four frames after a slip, cannot be corrected within N. Each of its 255 words still leaves N
+cycles after the input word that completes it, with ``dec_valid``, ``dec_row`` and ``dec_word`` as for any
+row, ``dec_data`` zero, ``dec_corrected`` 0 and ``dec_uncorrectable`` 0xFFFF. When it is row 1 of its frame,
+``dec_mfas`` is 0 on the words of that frame. UNCORRECTABLE gains 16 for the row and CORRECTED nothing, and
+the match units see its zero data.
 
 Control packets
 ---------------
