@@ -455,13 +455,15 @@ mean clock arrival at the port registers, so the insertion delay does not enter 
 ports is each port register's distance from that mean, which the specification bounds at 50 ps. The port
 registers' step (``flow/port_clock.tcl``) moves any port register more than 20 ps from that mean.
 
-Global routing takes some trunk and tap nets that cross the lane slices far round their congestion, so
-whole regions of the tree arrive later than the placement estimate has them, by up to 40 ps and
-differently from one routing to the next. On release run 4's placement this tree's late arrivals at SS
-spread from 322 to 421 ps on the global routes. The routed block of an earlier trial with the same trunk
-(runs/clock_tree.rst) kept its port registers within 36.5 ps of their mean at SS.
+Routed together with the signals, trunk and tap nets that cross the lane slices go far round their
+congestion, and whole regions of the tree arrive up to 60 ps late, differently from one routing to the
+next. The global-route stage therefore routes the clock nets alone first and keeps those routes when it
+routes every other net. On the placement of the release run of 7fc6427 the tree reads 324.7 to 363.7 ps at
+SS at the tree stage and 313.3 to 359.8 ps on the global routes, with the port registers within 16.2 ps of
+their mean (runs/clock_tree.rst).
 
-The tree has 1,372 cells: 340 buffers, 820 clock gates (155 gates and 665 copies) and 212 delay cells.
+On that placement the tree has 1,342 cells: 345 buffers, 790 clock gates (155 gates and 635 copies) and 207
+delay cells.
 
 ``fabric_clk`` clocks 126 registers of the control interface near the north edge. A BUFx16f at its pin
 drives a trunk of one halving over the registers' own extent, taps and leaf buffers (15 cells, insertion
