@@ -58,18 +58,19 @@ The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make
 cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a run in
 a folder of its own. The tree stage (`flow/cts.tcl`) builds both clock trees with `flow/clock_tree.tcl`,
-orders the scan chains along them and repairs timing. The global-route stage repairs slew and capacitance,
-setup and hold in rounds with margins, on an estimate fitted to an extraction of this design (`make
-rc_calibration`, checked by `make rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF.
-The detailed router runs once, and `eco_vt` mends what the routed block still misses by swapping cells between
-the kit's R, L and SL flavours, which share one layout, so that nothing is routed again. The flow's timing
-sessions (the global-route report, `eco_vt` and the finishing stage's report) read each corner in an openroad
-session of its own, with the constraints read after the parasitics, as sign-off does; on release run 4's block
-the last two read sign-off's slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS`
-in the environment may set a pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are
-pinned by stage so that a run repeats: 10 for placement, 13 for detailed routing, 4 for the rest
-(`PLACE_CORES`, `ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 42 to 44 GB at 13 threads, so
-it runs alone.
+orders the scan chains along them and repairs timing. The global-route stage routes the clock nets alone first
+and keeps their routes in the routing of every net, then repairs slew and capacitance, setup and hold in
+rounds with margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by
+`make rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF. The detailed router runs
+once, and `eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL
+flavours, which share one layout, so that nothing is routed again. The flow's timing sessions (the
+global-route report, `eco_vt` and the finishing stage's report) read each corner in an openroad session of its
+own, with the constraints read after the parasitics, as sign-off does; on release run 4's block the last two
+read sign-off's slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS` in the
+environment may set a pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are pinned by
+stage so that a run repeats: 10 for placement, 13 for detailed routing, 4 for the rest (`PLACE_CORES`,
+`ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 20 GB at 13 threads with the new clock tree
+(release run 5), and reached 42 to 44 GB with release 1.1's.
 
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
 slices, utilization, clock, SLVT share, scan shift, the flow's slack against sign-off's and the views), and
@@ -93,8 +94,11 @@ ci`).
 | `doc/` | specification, interface, integration notes, pin map and the design review |
 | `runs/` | table of runs, the release record and a record of each run that decided something |
 
-RTL freeze is declared at commit ff4bdb0, the last RTL change, and the specification (Floorplan) gives the
-frozen outline. From there on an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit ff4bdb0, and the specification (Floorplan) gives the frozen outline. The one
+RTL change since, 25f8195, mends three faults that tests at the ports showed (a level setting applied in two
+halves, a fire lost to an arm write, and rows admitted over more than 299 cycles after a slip); the
+testbench's tests that fail without it are level_order, level_start_order, arm_order, arm_window_order,
+slip_pause and slip_budget. An RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -102,30 +106,30 @@ frozen outline. From there on an RTL change needs a reason from a report, a revi
   against 50 ps (the port registers' step runs on placement estimates after the tree, and its target was
   not changed), hold +3.1 ps at FF, and the worst signal slew 308 ps at SS against 320 ps. A change that
   moves the tree or the routing can cross any of them.
-- Main carries a new clock tree (`flow/clock_tree.tcl`, specification section Clock tree) that has not
-  yet been through a release run, so release 1.1 above stands. On release run 4's placement the tree kept
-  has 1,372 cells 9 deep and an insertion of 277 to 367 ps at SS at the tree stage, against 3,369 cells 13
-  deep and 335 to 459 ps (runs/clock_tree.rst). A routed trial with heavier leaves (trial 4) read 52.06 mW
-  in sign-off, 5.64 mW of it in the clock network (release 1.1: 57.05 and 9.85 mW), setup +11.8 ps at SS,
-  hold +3.5 ps at FF and port registers within 36.5 ps of their mean, and failed only the clock slew at
-  TT (65.4 ps on 30 pins), which the kept tree's lighter leaves address. A whole sign-off of the new tree
-  is still to be run.
-- On the global routes the clock nets that cross the lane slices detour round their congestion, and whole
-  regions of the tree arrive up to 40 ps late, differently from one global routing to the next. No trial met
-  a spread of 100 ps at SS there (best 272 to 404 ps in the clock check), against which the tree was to be
-  judged before routing. In the committed flow's global-route stage on release run 4's placement, the output
-  port register `dec_valid` lay 65.1 ps from the port registers' mean, beyond the specification's 50 ps, and
-  the stage's own report failed on four tap inputs over 320 ps of slew on one detoured region net, so the
-  flow as committed stops at the global-route stage there. With the clock nets globally routed alone the
-  same tree reads 308.6 to 366.2 ps and 25.9 ps, so routing the clock nets ahead of the signals is the next
-  step (runs/clock_tree.rst).
+- Release 1.1's block was built from the RTL before 25f8195, so it still has the three faults that 25f8195
+  mends. Release run 5 (`make signoff` of 7fc6427 in a clean clone, runs/release_run5.rst) builds the mended
+  RTL with the new clock tree (`flow/clock_tree.tcl`, specification section Clock tree) and had reached
+  detailed routing when this state was recorded. Until it passes a whole sign-off, release 1.1 stands.
+- Release run 5's tree stage: 1,342 cells (345 buffers, 790 clock gates, 207 delay cells), 324.7 to 363.7
+  ps at SS, port registers within 14.8 ps of their mean (release run 4: 3,369 cells, 335 to 459 ps). Its
+  global-route stage, which routes the clock nets alone first (runs/clock_tree.rst), read 313.3 to 359.8 ps
+  and 16.2 ps on the global routes, and its report passed: setup +25.0 ps at SS, hold +30.4, +18.1 and
+  +10.0 ps at SS, TT and FF, no slew pin inside the 25% margin, 332 hold buffers (96 from the hold repair, 236 from the scan step at
+  169 scan shift inputs; release run 4: 2,204).
+- Release run 5's detailed router converged slowly: 87,808 markers after its first pass, 172 after its
+  sixteenth, about 2 h in. The clock nets' routes, read in after the routing of every net, add demand on
+  16,686 GCell edges, and on 316 of them take it above the highest demand that the routing of every net
+  left on that layer anywhere (237 on M3, 74 on M5, 5 on M6), most in the west of the block (x 34 to
+  68 um). The global router's own map does not show that overflow, and it is the
+  likely cause (a count from the stage's segment files, with that highest demand standing in for the
+  capacity, which the files do not give).
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
 - The scan shift test simulates the final netlist with a zero-delay clock tree, so shift hold rests on the
   static timing of sign-off's shift mode.
 - One mutant survives the standard draw (29 of 30 caught, 20 of 20 in the control draw, in a `signoff run
-  --only bench,coverage,mutants` on b10065a's test bench). It sticks bit 0 of the root counter's step
-  compare at 1, which differs only while the step is 0 after a core reset, and every count is cleared at
-  step 1 before step 9 reads it. `make proof` proves that the mutated root counter and the original give the
-  same outputs in every cycle from any shared state, with a variant that must fail.
+  --only lock,design,bench,coverage,mutants` on e51d525's testbench and 25f8195's RTL). It sticks bit 0 of
+  the root counter's step compare at 1, which differs only while the step is 0 after a core reset, and every
+  count is cleared at step 1 before step 9 reads it. `make proof` proves that the mutated root counter and
+  the original give the same outputs in every cycle from any shared state, with a variant that must fail.
