@@ -44,7 +44,8 @@ The global-route stage (its log's step lines):
 
 The route stage started at 01:29:02 with 13 threads and about 20 GB. The router's markers after each
 pass: 87,808, 24,195, 20,452, 4,093, 2,633, 1,889, 1,636, 1,543, 1,073, 926, 548, 279, 263, 188, 179
-and 172 (passes 0 to 15, the last ended near 03:32). Trial 4's tree on release run 4's placement, whose
+172, 151, 152, 132, 131 and 96 (passes 0 to 20, the last ended near 04:50, 3 h 21 min in, at about
+20 GB). The run was still routing when this record was written; nothing after the route stage ran. Trial 4's tree on release run 4's placement, whose
 global routing took no clock route from a routing of its own, had routed to 0 markers in 46 minutes.
 
 The clock nets' routes are read in after the routing of every net, so they add demand that the global
@@ -55,3 +56,9 @@ the sum goes above the highest demand that the routing of every net left on that
 M3, 74 on M5 and 5 on M6), most of them at x 34 to 68 um. The files give no capacity, so that highest
 demand stands in for it; the count is a likely cause of the router's slow passes, not a measure of
 overflow.
+
+A variant that reserves the clock routes' tracks in the routing of every net was started on the same tree
+database (``FLOW_VARIANT=cf2``, 2 threads beside the router): the clock nets routed alone as above, then
+a region adjustment for each of the 65,227 GCells that their routes cross on each layer (0.1 for each
+clock net there, at most 0.9), then the routing of every net. That routing was still removing overflow
+after 21 of its 30 extra iterations when this record was written, so it gives no result.
