@@ -117,11 +117,11 @@ slip_pause and slip_budget. An RTL change needs a reason from a report, a review
   +10.0 ps at SS, TT and FF, no slew pin inside the 25% margin, 332 hold buffers (96 from the hold repair, 236 from the scan step at
   169 scan shift inputs; release run 4: 2,204).
 - Release run 5's detailed router converged slowly: 87,808 markers after its first pass, 96 after its
-  twenty-first, 3 h 25 min in, when this state was recorded. The clock nets' routes, read in after the routing of every net, add demand on
-  16,686 GCell edges, and on 316 of them take it above the highest demand that the routing of every net
-  left on that layer anywhere (237 on M3, 74 on M5, 5 on M6), most in the west of the block (x 34 to
-  68 um). The global router's own map does not show that overflow, and it is the
-  likely cause (a count from the stage's segment files, with that highest demand standing in for the
+  twenty-first, 3 h 21 min in, when this state was recorded. The clock nets' routes, read in after the
+  routing of every net, add demand on 16,686 GCell edges, and on 316 of them take it above the highest
+  demand that the routing of every net left on that layer anywhere (237 on M3, 74 on M5, 5 on M6), most in
+  the west of the block (x 34 to 68 um). The global router's own map does not show that overflow, and it is
+  the likely cause (a count from the stage's segment files, with that highest demand standing in for the
   capacity, which the files do not give).
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
