@@ -89,17 +89,60 @@ proc grt_margin_pins {label} {
   return [list $rest $clock $ports]
 }
 
-# routes of the clock nets from their own routing (flow/global_route.tcl) in place of the stage's
-# routing of every net; segment files hold a net's name, then its segments between lines "(" and ")"
-proc grt_read_segments {path} {
-  set routes [dict create]
-  set order {}
+# Clock nets first. On the stage's routing of every net at once, the signals' congestion in the lane
+# column pushed clock nets round it: whole regions of the tree arrived up to 40 ps late, and a region
+# net's taps went over the slew limit (runs/clock_tree.rst). The router routes a net again only when its
+# pins change, and keeps every other net's wires on its grid. So in a first incremental round every
+# signal net gives up its pins for the moment and every clock net is made anew under its own name: the
+# clock nets are routed with only each other's wires on the grid. In a second round the signal pins
+# come back, and the signal nets are routed around the clock routes. (Reading the clock routes in from
+# a routing of their own, with grt::read_segments, left the router's grid empty for the repairs'
+# incremental routing that followed, which then put their nets through full GCells; runs/clock_tree.rst.)
+proc grt_renew_net {block net} {
+  set name [$net getName]
+  set new [odb::dbNet_create $block "${name}_renew"]
+  if {$new eq "NULL"} {
+    error "global route: net ${name}_renew not created"
+  }
+  $new setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $new setNonDefaultRule $rule
+  }
+  if {[$net isDoNotTouch]} {
+    $new setDoNotTouch 1
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $net
+  $new rename $name
+}
+
+# planar length of the clock nets' global routes in um, from the router's segments
+proc grt_clock_length {path} {
+  grt::write_segments $path
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock [$net getName] 1
+    }
+  }
+  set length 0
+  set nets 0
   set chan [open $path]
   while {[gets $chan name] >= 0} {
     if {[gets $chan open] < 0 || $open ne "("} {
       error "global route: $path: no segment list after $name"
     }
-    set segments {}
+    set counted [dict exists $clock $name]
+    incr nets $counted
     while {1} {
       if {[gets $chan line] < 0} {
         error "global route: $path ends inside the segments of $name"
@@ -107,48 +150,68 @@ proc grt_read_segments {path} {
       if {$line eq ")"} {
         break
       }
-      lappend segments $line
+      if {$counted} {
+        if {[llength $line] != 6} {
+          error "global route: $path: segment line not read: $line"
+        }
+        lassign $line x1 y1 l1 x2 y2 l2
+        if {$l1 eq $l2} {
+          set length [expr {$length + abs($x1 - $x2) + abs($y1 - $y2)}]
+        }
+      }
     }
-    dict set routes $name $segments
-    lappend order $name
   }
   close $chan
-  return [list $order $routes]
+  if {$nets != [dict size $clock]} {
+    error "global route: $path holds $nets of [dict size $clock] clock nets"
+  }
+  return [expr {double($length) / $dbu}]
 }
 
-proc grt_clock_routes {} {
-  set full $::env(RESULTS_DIR)/5_1_grt_all.segments
-  set merged $::env(RESULTS_DIR)/5_1_grt_merged.segments
-  grt::write_segments $full
-  lassign [grt_read_segments $full] order routes
-  lassign [grt_read_segments $::grt_clock_segments] clock_order clock_routes
-  set taken 0
-  set chan [open $merged w]
-  foreach name $order {
-    set segments [dict get $routes $name]
-    if {[dict exists $clock_routes $name]} {
-      set segments [dict get $clock_routes $name]
-      incr taken
+proc grt_clock_first {} {
+  set block [ord::get_db_block]
+  set clocks {}
+  set signals {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    puts $chan $name
-    puts $chan "("
-    foreach line $segments {
-      puts $chan $line
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clocks $net
+    } else {
+      lappend signals $net
     }
-    puts $chan ")"
   }
-  close $chan
-  if {$taken != [llength $clock_order]} {
-    error "global route: [llength $clock_order] nets routed alone, $taken of them found in the stage's routing"
-  }
-  grt::read_segments $merged
-  # the router writes the database's guides at the end of an incremental routing
+  set before [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_all.segments]
+
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file ${::grt_congestion}_clock_routes.rpt
-  puts "global route: $taken nets take their routes from the clock nets' own routing"
+  set pins {}
+  foreach net $signals {
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm $net
+      $iterm disconnect
+    }
+  }
+  foreach net $clocks {
+    grt_renew_net $block $net
+  }
+  global_route -end_incremental -congestion_report_file ${::grt_congestion}_clock_nets.rpt
+  set alone [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_clock.segments]
+
+  global_route -start_incremental
+  foreach {iterm net} $pins {
+    $iterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file ${::grt_congestion}_signal_nets.rpt
+  set after [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_clock_first.segments]
+  if {abs($after - $alone) > 0.001} {
+    error [format "global route: clock routes changed when the signal nets were routed again (%.1f um, then %.1f um)" $alone $after]
+  }
+  puts [format "global route: %d clock nets routed again alone, %.1f um (%.1f um when every net was routed at once); %d pins of %d signal nets then connected again and routed" \
+    [llength $clocks] $alone $before [expr {[llength $pins] / 2}] [llength $signals]]
 }
 
-grt_clock_routes
+grt_clock_first
 
 # constraints as the repair sessions read them (the port registers' arrivals come from the
 # constraints' own procedures)
