@@ -355,16 +355,79 @@ the rest), and any routing of trials 5 to 9.
 Clock nets routed first
 -----------------------
 
-The global-route stage now routes the clock nets alone before the routing of every net, with the signal
-nets set aside (marked special), writes their segments (``grt::write_segments``), and after the routing of
-every net reads those segments back in place of that routing's clock routes (``grt::read_segments``). An
-empty incremental routing then writes the database's guides, which the detailed router follows; a first
-check on the flow's small example design showed that ``read_segments`` alone leaves the old guides in the
-database and that the incremental round replaces them. The router's own usage map still holds the clock
-nets' routes from the routing of every net, so the congestion figures of the later incremental rounds
-leave out the few places where the two routes differ.
+The global-route stage (``flow/global_route_repair.tcl``, from 3f0f698) takes the routing of every net at
+once and then routes the nets again in two incremental rounds. The router routes a net again only when its
+pins change, and keeps every other net's wires on its grid. In the first round every signal net gives up
+its pins for the moment and every clock net is made anew under its own name, so the clock nets are routed
+with only each other's wires on the grid. In the second round the signal pins are connected again, and the
+signal nets are routed around the clock routes. The stage stops if the second round changes the clock
+routes' length.
 
-Both ways were run on one database, the tree stage of 25f8195 in the release run's clone (build of
+Before 3f0f698 the stage routed the clock nets alone in a routing of their own, with the signal nets set
+aside (marked special), wrote their segments (``grt::write_segments``), and after the routing of every net
+read them back in place of that routing's clock routes (``grt::read_segments``), followed by an empty
+incremental round that writes the database's guides. That left the router's grid without any net's usage
+for every incremental routing after it, so that the repairs' nets were routed as if the block were empty,
+and release run 5's detailed router crawled (runs/release_run5.rst). The two experiments below, in
+``runs/clock_tree/``, ran standalone on release run 5's tree-stage database (25f8195) at 4 threads, with the
+stage's layer adjustments. The heatmap is the router's congestion map (``gui::dump_heatmap Routing``; it is
+filled only in a GUI session, here without a display), one value per GCell of 0.57 um, stopping at 100%;
+``heat_summary.py`` gives the mean over the 119,064 GCells and ``clock_routes.py`` the clock nets' planar
+length.
+
+.. list-table:: ``grt_read_segments.tcl``
+   :header-rows: 1
+
+   * - state of the router
+     - mean usage
+     - GCells at 100%
+   * - after the routing of every net
+     - 70.58%
+     - 1,170
+   * - after an empty incremental round
+     - 70.58%
+     - 1,170
+   * - after ``read_segments`` of that routing's own segments
+     - 70.58%
+     - 1,170
+   * - after ``read_segments`` and an empty incremental round
+     - 41.84%
+     - 234
+
+.. list-table:: ``grt_two_rounds.tcl``
+   :header-rows: 1
+
+   * - state of the router
+     - mean usage
+     - clock nets, planar
+     - clock routes identical to their own routing's
+     - largest clock detour
+   * - clock nets alone (signals set aside)
+     - 42.70%
+     - 37,010 um
+     - 1,364 of 1,364
+     -
+   * - every net at once
+     - 70.58%
+     - 37,751 um
+     - 632
+     - +75.8 um (a lane 11 bank gate's copy), +64.4 um (``core_clk_h0_net_213``)
+   * - first round (signal pins off, clock nets anew)
+     - 42.70%
+     - 37,021 um
+     - 309
+     - +2.9 um
+   * - second round (signal pins back)
+     - 70.45%
+     - 37,021 um
+     - 309, and all 1,364 as in the first round
+     - +2.9 um
+
+The first round routes the clock nets as short as their own routing (the routes differ in place, not in
+length), and the second leaves them as they are. The second round took 381 s beside three other jobs; the
+routing of every net 480 s.
+
+The first way (7fc6427) was measured against the routing of every net at once. Both were run on one database, the tree stage of 25f8195 in the release run's clone (build of
 ``make signoff``), at SS on the calibrated estimate, before any repair of the global-route stage:
 
 .. list-table::
@@ -391,4 +454,4 @@ Both ways were run on one database, the tree stage of 25f8195 in the release run
 Routed first, the tree keeps its tree-stage shape on the global routes and meets the insertion (400 ps)
 and spread (100 ps) targets there. The routing of every net at once was stopped after its first report,
 and the clock-first variant (``FLOW_VARIANT=cf``) after its first report as well; the release run's own
-global-route stage then ran with the committed change.
+global-route stage (release run 5) then ran with 7fc6427.

@@ -45,11 +45,27 @@ The global-route stage (its log's step lines):
 The route stage started at 01:29:02 with 13 threads and about 20 GB. The router's markers after each
 pass: 87,808, 24,195, 20,452, 4,093, 2,633, 1,889, 1,636, 1,543, 1,073, 926, 548, 279, 263, 188, 179
 172, 151, 152, 132, 131 and 96 (passes 0 to 20, the last ended near 04:50, 3 h 21 min in, at about
-20 GB). The run was still routing when this record was written; nothing after the route stage ran. Trial 4's tree on release run 4's placement, whose
-global routing took no clock route from a routing of its own, had routed to 0 markers in 46 minutes.
+20 GB). The session's end stopped it there; nothing after the route stage ran. Trial 4's tree on release
+run 4's placement, whose global routing took no clock route from a routing of its own, had routed to 0
+markers in 46 minutes. The 96 markers after pass 20 lay in one place, 59 of them in x 60 to 70 um and y 90
+to 100 um and 91 in x 50 to 70 um and y 80 to 100 um (``5_route_drc.rpt-20.rpt``), mostly end-of-line and
+spacing rules and shorts on M2 and M3 in slice 5 of the syndrome array.
 
-The clock nets' routes are read in after the routing of every net, so they add demand that the global
-router's map does not hold. A count over the stage's segment files (``5_1_grt_all.segments`` and
+Cause
+-----
+
+``grt::read_segments`` followed by an incremental round leaves the global router's grid with no net's
+usage at all, so every incremental routing after it in the stage (the nets of the repairs' 2,860 slew
+buffers, of the hold buffers and of every cell that legalisation moved) was routed as if the block were
+empty, through GCells that the other nets already filled. Standalone sessions on this run's tree-stage
+database showed it with the router's congestion heatmap (``gui::dump_heatmap Routing``, mean usage of the
+119,064 GCells, the heatmap stopping at 100%): 70.58% after the routing of every net, the same after an
+empty incremental round and after ``read_segments`` alone, and 41.84% after ``read_segments`` and an empty
+incremental round, below the 42.70% of the clock nets routed alone (runs/clock_tree.rst, Clock nets
+routed first). The global-route stage of 3f0f698 no longer reads segments.
+
+An earlier reading, kept for the record: the clock nets' routes are read in after the routing of every
+net, so they add demand that the global router's map does not hold. A count over the stage's segment files (``5_1_grt_all.segments`` and
 ``5_1_grt_clock.segments``, every GCell edge that a net's wires cross counted once for that net) finds
 16,686 edges where a clock net's own route adds demand to that of the routing of every net, and 316 where
 the sum goes above the highest demand that the routing of every net left on that layer anywhere (237 on
@@ -61,4 +77,4 @@ A variant that reserves the clock routes' tracks in the routing of every net was
 database (``FLOW_VARIANT=cf2``, 2 threads beside the router): the clock nets routed alone as above, then
 a region adjustment for each of the 65,227 GCells that their routes cross on each layer (0.1 for each
 clock net there, at most 0.9), then the routing of every net. That routing was still removing overflow
-after 21 of its 30 extra iterations when this record was written, so it gives no result.
+after 21 of its 30 extra iterations when the session ended, so it gives no result; it was not run again.
