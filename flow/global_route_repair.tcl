@@ -93,36 +93,13 @@ proc grt_margin_pins {label} {
 # column pushed clock nets round it: whole regions of the tree arrived up to 40 ps late, and a region
 # net's taps went over the slew limit (runs/clock_tree.rst). The router routes a net again only when its
 # pins change, and keeps every other net's wires on its grid. So in a first incremental round every
-# signal net gives up its pins for the moment and every clock net is made anew under its own name: the
-# clock nets are routed with only each other's wires on the grid. In a second round the signal pins
-# come back, and the signal nets are routed around the clock routes. (Reading the clock routes in from
-# a routing of their own, with grt::read_segments, left the router's grid empty for the repairs'
-# incremental routing that followed, which then put their nets through full GCells; runs/clock_tree.rst.)
-proc grt_renew_net {block net} {
-  set name [$net getName]
-  set new [odb::dbNet_create $block "${name}_renew"]
-  if {$new eq "NULL"} {
-    error "global route: net ${name}_renew not created"
-  }
-  $new setSigType [$net getSigType]
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    $new setNonDefaultRule $rule
-  }
-  if {[$net isDoNotTouch]} {
-    $new setDoNotTouch 1
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $new
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $new
-  }
-  odb::dbNet_destroy $net
-  $new rename $name
-}
+# clock and signal net gives up its pins for the moment, which takes every route off the grid; in a
+# second the clock pins come back, and the clock nets are routed with only each other's wires on the
+# grid; in a third the signal pins come back, and the signal nets are routed around the clock routes.
+# No net is made or removed: clock nets made anew under their own names left the parasitics' estimate
+# inconsistent (EST-0104 in the next repair_design). (Reading the clock routes in from a routing of
+# their own, with grt::read_segments, left the router's grid empty for the repairs' incremental routing
+# that followed; runs/clock_tree.rst.)
 
 # planar length of the clock nets' global routes in um, from the router's segments
 proc grt_clock_length {path} {
@@ -185,21 +162,31 @@ proc grt_clock_first {} {
   set before [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_all.segments]
 
   global_route -start_incremental
-  set pins {}
-  foreach net $signals {
+  set clock_pins {}
+  foreach net $clocks {
     foreach iterm [$net getITerms] {
-      lappend pins $iterm $net
+      lappend clock_pins $iterm $net
       $iterm disconnect
     }
   }
-  foreach net $clocks {
-    grt_renew_net $block $net
+  set signal_pins {}
+  foreach net $signals {
+    foreach iterm [$net getITerms] {
+      lappend signal_pins $iterm $net
+      $iterm disconnect
+    }
+  }
+  global_route -end_incremental
+
+  global_route -start_incremental
+  foreach {iterm net} $clock_pins {
+    $iterm connect $net
   }
   global_route -end_incremental -congestion_report_file ${::grt_congestion}_clock_nets.rpt
   set alone [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_clock.segments]
 
   global_route -start_incremental
-  foreach {iterm net} $pins {
+  foreach {iterm net} $signal_pins {
     $iterm connect $net
   }
   global_route -end_incremental -congestion_report_file ${::grt_congestion}_signal_nets.rpt
@@ -208,7 +195,7 @@ proc grt_clock_first {} {
     error [format "global route: clock routes changed when the signal nets were routed again (%.1f um, then %.1f um)" $alone $after]
   }
   puts [format "global route: %d clock nets routed again alone, %.1f um (%.1f um when every net was routed at once); %d pins of %d signal nets then connected again and routed" \
-    [llength $clocks] $alone $before [expr {[llength $pins] / 2}] [llength $signals]]
+    [llength $clocks] $alone $before [expr {[llength $signal_pins] / 2}] [llength $signals]]
 }
 
 grt_clock_first
