@@ -96,10 +96,8 @@ proc grt_margin_pins {label} {
 # clock and signal net gives up its pins for the moment, which takes every route off the grid; in a
 # second the clock pins come back, and the clock nets are routed with only each other's wires on the
 # grid; in a third the signal pins come back, and the signal nets are routed around the clock routes.
-# No net is made or removed: clock nets made anew under their own names left the parasitics' estimate
-# inconsistent (EST-0104 in the next repair_design). (Reading the clock routes in from a routing of
-# their own, with grt::read_segments, left the router's grid empty for the repairs' incremental routing
-# that followed; runs/clock_tree.rst.)
+# (Reading the clock routes in from a routing of their own, with grt::read_segments, left the router's
+# grid empty for the repairs' incremental routing that followed; runs/clock_tree.rst.)
 
 # planar length of the clock nets' global routes in um, from the router's segments
 proc grt_clock_length {path} {
@@ -191,6 +189,11 @@ proc grt_clock_first {} {
   }
   global_route -end_incremental -congestion_report_file ${::grt_congestion}_signal_nets.rpt
   set after [grt_clock_length $::env(RESULTS_DIR)/5_1_grt_clock_first.segments]
+  # Pins taken off and put back outside the resizer leave its estimate of global-route parasitics
+  # inconsistent, and the next repair stops with EST-0104 however often that estimate is made again.
+  # An estimate from placement in between clears it (runs/clock_tree/est_state_gcd.tcl on the flow's
+  # small example design: EST-0104 without it, none with it, none without the rounds).
+  estimate_parasitics -placement
   if {abs($after - $alone) > 0.001} {
     error [format "global route: clock routes changed when the signal nets were routed again (%.1f um, then %.1f um)" $alone $after]
   }
