@@ -355,13 +355,19 @@ the rest), and any routing of trials 5 to 9.
 Clock nets routed first
 -----------------------
 
-The global-route stage (``flow/global_route_repair.tcl``, from 3f0f698) takes the routing of every net at
-once and then routes the nets again in two incremental rounds. The router routes a net again only when its
-pins change, and keeps every other net's wires on its grid. In the first round every signal net gives up
-its pins for the moment and every clock net is made anew under its own name, so the clock nets are routed
-with only each other's wires on the grid. In the second round the signal pins are connected again, and the
-signal nets are routed around the clock routes. The stage stops if the second round changes the clock
-routes' length.
+The global-route stage (``flow/global_route_repair.tcl``, a126453) takes the routing of every net at once
+and then routes the nets again in three incremental rounds. The router routes a net again only when its
+pins change, and keeps every other net's wires on its grid. In the first round every clock and signal net
+gives up its pins for the moment, which takes every route off the grid; in the second the clock pins come
+back, and the clock nets are routed with only each other's wires on the grid; in the third the signal pins
+come back, and the signal nets are routed around the clock routes. The stage stops if the third round
+changes the clock routes' length. Pins taken off and put back outside the resizer leave its estimate of
+global-route parasitics inconsistent, so that the next ``repair_design`` stops with EST-0104 however often
+that estimate is made again; an estimate from placement in between clears it
+(``runs/clock_tree/est_state_gcd.tcl`` on the flow's small example design). The first committed form
+(3f0f698) took only the signal pins off and made each clock net anew under its own name, in two rounds;
+release run 6's first try stopped on EST-0104 with it, and so did its second try with the three rounds
+before the estimate from placement was added.
 
 Before 3f0f698 the stage routed the clock nets alone in a routing of their own, with the signal nets set
 aside (marked special), wrote their segments (``grt::write_segments``), and after the routing of every net
@@ -393,6 +399,9 @@ length.
    * - after ``read_segments`` and an empty incremental round
      - 41.84%
      - 234
+
+``grt_two_rounds.tcl`` is the two-round form of 3f0f698 (signal pins off and clock nets made anew, then
+signal pins back).
 
 .. list-table:: ``grt_two_rounds.tcl``
    :header-rows: 1
