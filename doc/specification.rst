@@ -457,8 +457,8 @@ registers' step (``flow/port_clock.tcl``) moves any port register more than 20 p
 
 Routed together with the signals, trunk and tap nets that cross the lane slices go far round their
 congestion, and whole regions of the tree arrive up to 60 ps late, differently from one routing to the
-next. The global-route stage therefore routes the clock nets alone first and keeps those routes when it
-routes every other net. On the placement of the release run of 7fc6427 the tree reads 324.7 to 363.7 ps at
+next. The global-route stage therefore routes the clock nets again after its routing of every net, with
+only each other's wires on the grid, and then routes every other net around them. On the placement of the release run of 7fc6427 the tree reads 324.7 to 363.7 ps at
 SS at the tree stage and 313.3 to 359.8 ps on the global routes, with the port registers within 16.2 ps of
 their mean (runs/clock_tree.rst).
 

@@ -58,8 +58,8 @@ The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make
 cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a run in
 a folder of its own. The tree stage (`flow/cts.tcl`) builds both clock trees with `flow/clock_tree.tcl`,
-orders the scan chains along them and repairs timing. The global-route stage routes the clock nets alone first
-and keeps their routes in the routing of every net, then repairs slew and capacitance, setup and hold in
+orders the scan chains along them and repairs timing. The global-route stage routes every net, then routes the
+clock nets again with only each other's wires on the grid and the signal nets around them, then repairs slew and capacitance, setup and hold in
 rounds with margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by
 `make rc_check`), and fails on a slew pin inside the 25% margin at SS, TT or FF. The detailed router runs
 once, and `eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL
@@ -93,6 +93,10 @@ ci`).
 | `signoff/` | sign-off configuration, the specification's limits (a locked copy) and the pending list |
 | `doc/` | specification, interface, integration notes, pin map and the design review |
 | `runs/` | table of runs, the release record and a record of each run that decided something |
+
+Scripts of ECOs that the current layout does not use stay in `runs/`, outside the build and CI: release
+1.0's ECO (`runs/release_1_0_eco/`, which runs at d63b9c0, the commit that builds release 1.0 with it) and
+the hold ECO trials on run 8's routed block (`runs/run8_hold_eco/`, which run with the flow of d450a8b).
 
 RTL freeze was declared at commit ff4bdb0, and the specification (Floorplan) gives the frozen outline. The one
 RTL change since, 25f8195, mends three faults that tests at the ports showed (a level setting applied in two
