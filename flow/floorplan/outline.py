@@ -6,17 +6,18 @@ import sys
 
 import odb
 
-UTILIZATION = 0.54
-ASPECT = 2.0
+# the outline was fixed at RTL freeze from the first synthesis at 54% utilization and a 2:1 aspect.
+# later RTL changes fill it further, and a netlist that would fill it past 58% stops the flow
+CORE_WIDTH = 270432
+CORE_HEIGHT = 135540
+MAX_UTILIZATION = 0.58
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 TAP_CELL = "TAPCELL_ASAP7_75t_R"
 TAP_DISTANCE = 25.0
 MACRO = "fakeram_256x128"
 
-# sizes in nm; 432 nm holds whole sites (54 nm) and whole M3 and M5 tracks (36 and 48 nm), and a
-# height in steps of two rows starts and ends the core on the same rail
+# sizes in nm; 432 nm holds whole sites (54 nm) and whole M3 and M5 tracks (36 and 48 nm)
 X_GRID = 432
-Y_GRID = 540
 MARGIN = 2160
 
 # the channel east of each macro keeps 10 um of row between its halos for the read capture
@@ -129,22 +130,17 @@ def main():
     cell_area = logic_area + flop_area
 
     # taps: two end caps a row segment, one tap every two distances a row in between
-    height = 0
-    width = 0
-    taps = 0
-    for _ in range(20):
-        core_area = (cell_area + macro_area + taps * tap_area) / UTILIZATION
-        height = snap_up(math.sqrt(core_area / ASPECT), Y_GRID)
-        width = snap_up(core_area / height, X_GRID)
-        rows = height // row_height
-        rows_beside = int(math.ceil((macro_height + MACRO_HALO) / row_height))
-        free_length = width - len(macros) * (macro_width + 2 * MACRO_HALO)
-        estimate = (2 * rows + 2 * len(macros) * rows_beside
-                    + int(rows * free_length / (2 * TAP_DISTANCE * dbu)))
-        if estimate == taps:
-            break
-        taps = estimate
+    width = CORE_WIDTH
+    height = CORE_HEIGHT
+    rows = height // row_height
+    rows_beside = int(math.ceil((macro_height + MACRO_HALO) / row_height))
+    free_length = width - len(macros) * (macro_width + 2 * MACRO_HALO)
+    taps = (2 * rows + 2 * len(macros) * rows_beside
+            + int(rows * free_length / (2 * TAP_DISTANCE * dbu)))
     utilization = (cell_area + macro_area + taps * tap_area) / (width * height)
+    if utilization > MAX_UTILIZATION:
+        sys.exit(f"outline: the netlist fills the frozen core to {100 * utilization:.2f}%, "
+                 f"over {100 * MAX_UTILIZATION:.0f}%")
 
     missing = [unit for unit, area in unit_area.items() if area == 0]
     if missing:
@@ -174,9 +170,7 @@ def main():
         f"{um2(flop_area)} um2, logic {um2(logic_area)} um2)",
         f"macros {len(macros)} x {MACRO} {um2(macro_area)} um2",
         f"taps and end caps about {taps}, {um2(taps * tap_area)} um2",
-        f"core = area / {UTILIZATION:.2f}, width = {ASPECT:.0f} x height, height in steps of "
-        f"{um(Y_GRID)} um, width in steps of {um(X_GRID)} um",
-        f"core {um(width)} x {um(height)} um = {um2(width * height)} um2, "
+        f"core frozen at {um(width)} x {um(height)} um = {um2(width * height)} um2, "
         f"utilization {100 * utilization:.2f}%, aspect {width / height:.3f}",
         f"die margin {um(MARGIN)} um",
         f"macro row {um(macro_row)} um ({len(macros)} x {um(macro_width)} um macro and "
