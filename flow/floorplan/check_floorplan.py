@@ -10,8 +10,11 @@ import odb
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from outline import ASPECT, CHANNEL_ROWS, FLOP, MACRO, SCAN_FLOP, UTILIZATION  # noqa: E402
+from outline import CHANNEL_ROWS, FLOP, MACRO, SCAN_FLOP  # noqa: E402
 
+# the starting utilization and aspect at which the outline was frozen
+UTILIZATION = 0.54
+ASPECT = 2.0
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.02
 PIN_LAYERS = ("M4", "M5", "M6", "M7")
