@@ -1,6 +1,9 @@
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/floorplan/slices.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/channel_blockages.tcl
-export PLACE_DENSITY = 0.62
+# the movable cells, inflated for routability, take about 13,700 um2 of the 24,080 um2 free in
+# the frozen core. at 0.62 they needed 92% of it, and the placer either diverged or spread the logic
+# to 1.32 m of wire (release run 7's first try); at 0.70 it converges at overflow 0.10 with 0.87 m
+export PLACE_DENSITY = 0.70
 
 # a site of padding on each side of every cell in global and detailed placement, as the router's
 # markers gather in pin-dense bins (runs/run6_route.rst)

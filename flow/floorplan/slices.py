@@ -34,7 +34,7 @@ def read_export(path):
             elif kind == "blocked":
                 design["blocked"].append(tuple(int(value) for value in fields[1:5]))
             elif kind == "register":
-                design["registers"].append((fields[1], int(fields[2]), int(fields[3])))
+                design["registers"].append((fields[1], int(fields[2]), int(fields[3]), int(fields[4])))
             else:
                 sys.exit(f"slices: unknown line in {path}: {line.strip()}")
     if "dbu" not in design:
@@ -110,10 +110,10 @@ def assign(design, unit, registers):
                  if any(start < x1 and end > x0 for start, end, _, _ in design["rows"][y])),
                 reverse=True)
     by_slice = defaultdict(list)
-    for name, width, height in registers:
+    for name, width, _, room in registers:
         index = int(UNITS[unit].search(name).group(1))
         key, bit = register_key(name, unit)
-        by_slice[index].append((key, name, width, bit))
+        by_slice[index].append((key, name, width, bit, room))
     if sorted(by_slice) != list(range(SLICES)):
         sys.exit(f"slices: {unit} registers found for slices {sorted(by_slice)}, expected 0..15")
 
@@ -144,7 +144,9 @@ def assign(design, unit, registers):
             plane_columns = math.ceil(len(plane) / len(rows))
             pitch = (x1 - x0) / plane_columns
             occupied = defaultdict(list)
-            for position, (_, name, width, bit) in enumerate(plane):
+            # each register keeps the room of the widest drive of its type, since placement
+            # repair may upsize it in place
+            for position, (_, name, _, bit, width) in enumerate(plane):
                 y = rows[position // plane_columns]
                 column = position % plane_columns
                 shift = (band.index(y) % 3 - 1) / 3
@@ -168,7 +170,7 @@ def main():
 
     design = read_export(args.export)
     design["padding"] = args.padding
-    heights = {height for _, _, height in design["registers"]}
+    heights = {height for _, _, height, _ in design["registers"]}
     if len(heights) != 1:
         sys.exit(f"slices: registers of {len(heights)} heights, expected one row height")
     design["row_height"] = heights.pop()

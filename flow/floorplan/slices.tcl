@@ -11,6 +11,19 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   puts $out "row [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]"
 }
+# placement repair may upsize a fixed register in place, so each keeps room for the widest drive
+# of its flop type
+set widest [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^((DFF|SDF)[A-Z]*)x\d+_} [$master getName] -> type]} {
+      if {![dict exists $widest $type] || [$master getWidth] > [dict get $widest $type]} {
+        dict set widest $type [$master getWidth]
+      }
+    }
+  }
+}
+
 set registers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -18,7 +31,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     puts $out "blocked [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   } elseif {[regexp {^(DFF|SDF)} [$master getName]] && [regexp {g_(slice|lane)\\?\[} [$inst getName]]} {
-    puts $out "register [$inst getName] [$master getWidth] [$master getHeight]"
+    regexp {^((DFF|SDF)[A-Z]*)x\d+_} [$master getName] -> type
+    puts $out "register [$inst getName] [$master getWidth] [$master getHeight] [dict get $widest $type]"
     incr registers
   }
 }
