@@ -52,3 +52,5 @@ tree-9,"trial 9 (kept: three halvings, ICGx5 and BUFx12 leaves under 19 fF, BUFx
 tree-9-flow,"7cbb462 tree and global-route stages on release run 4's 3_place.odb (scratch build)",global route (report failed),25.2,0,28.2,0,,,"first routing 312.9 to 458.6 ps at SS, dec_valid 65.1 ps from the port registers' mean; report failed on 4 tap inputs over 320 ps (core_clk_tap_296/A 321.9 ps) at every corner; stage 1:00:14; see clock_tree.rst"
 grt-first-routing,"25f8195 tree stage (release run 5's clone), global-route stage of 105641c and of 7fc6427",global route (first report of each),,,,0,,,"every net at once: tree 323.9 to 424.0 ps at SS, port registers 42.5 ps; clock nets first: 313.3 to 359.8 ps, 16.2 ps; see clock_tree.rst"
 release-run5,"make signoff of 25f8195 to the tree, then of 7fc6427 (clean clone, no swap)",detailed route (in progress),25.0,0,10.0,0,"96 markers after pass 20, 3 h 21 min in",,"tree 1,342 cells 324.7 to 363.7 ps; global-route report setup +25.0 ps SS, hold +10.0 ps FF, no slew pin in the margin, 332 hold buffers; see release_run5.rst"
+release-run6,"make signoff of a126453 from release run 5's tree (clean clone, no swap)",sign-off (FAIL),11.2,0,3.5,0,"0 markers after pass 8, route 45:40",38757,"die 276.048 x 140.400 um (outline sized from the grown netlist), sign-off FAIL on the die-area goal and the record, 26 checks passed; own checks and views passed; see release_run6.rst"
+release-run7-try1,"make signoff of 524f224 (frozen outline, synthesis kept)",detailed placement (failed),,,,,,38427,"density 0.62: global placement spread to 1.32 m HPWL (0.92 m in release run 6), 3,827 buffers at placement repair; DPL padding check failed on 6 upsized syndrome registers beside taps"
