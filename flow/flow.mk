@@ -32,7 +32,7 @@ flow_files = $(shell find $(1) -type f -not -name '*.pyc' 2>/dev/null)
 SETTINGS = $(SYNTH_DONT_USE) $(filter MATCH_UNITS=%,$(MAKEOVERRIDES))
 SYNTH_KEY := $(call stage_key,$(SETTINGS),$(wildcard rtl/*.sv) constraints/porpoise_fec.sdc flow/config.mk flow/synth.mk)
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),flow/floorplan.mk $(call flow_files,flow/floorplan) flow/scan/replace_flops.tcl)
-GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl flow/channel_blockages.tcl)
+GLOBAL_PLACE_KEY := $(call stage_key,$(FLOORPLAN_KEY),flow/place.mk flow/connect_supplies.tcl flow/port_buffers.tcl flow/channel_blockages.tcl)
 PLACE_KEY := $(call stage_key,$(GLOBAL_PLACE_KEY),flow/repair_setup.tcl flow/test_inputs.tcl)
 
 .PHONY: synth floorplan global_place place check_unconstrained check_floorplan

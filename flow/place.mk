@@ -15,7 +15,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # repair after placement
 export GPL_TIMING_DRIVEN = 0
 
-export POST_GLOBAL_PLACE_TCL = flow/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 export POST_RESIZE_TCL = flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/repair_setup.tcl
 

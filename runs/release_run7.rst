@@ -1,0 +1,64 @@
+Release run 7: the frozen outline (session 17)
+==============================================
+
+Release run 6 built the mended RTL of 25f8195 in an outline that ``flow/floorplan/outline.py`` had sized from
+its netlist, 276.048 x 140.400 um, and its sign-off failed the die-area goal of the frozen outline
+(runs/release_run6.rst). Release run 7 builds the same netlist in the frozen outline, 274.752 x 139.860 um.
+It ran as ``make signoff`` in release run 6's clone under /var/cache, brought to each commit named below.
+The synthesis stamp was found with its key and kept, and every stage from the floorplan on ran again.
+
+First try (524f224)
+-------------------
+
+The outline script holds the frozen core (270.432 x 135.540 um), which this netlist fills to 54.44%. Its
+new stop was seen to fail once, on this netlist with the bound set to 50% in a copy ("outline: the netlist
+fills the frozen core to 54.44%, over 50%"). Global
+placement at the density of 0.62 did not converge in its routability phase and then spread the logic to the
+target, ending at 1.32 m of half-perimeter wire against 0.92 m in release run 6. The repair after placement
+found 1,613 slew violations (708 in release run 6) and inserted 3,827 buffers in 1,255 s, and detailed
+placement stopped on its padding check:
+
+.. code-block:: text
+
+   [WARNING DPL-0011] Padding check failed (6).
+    u_decoder_core.u_syndrome_array.g_slice\[13\].u_syndrome_slice.syndrome_bank0\[119\]$_DFF_P_
+    ...
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The six are fixed slice registers that the repair had upsized from SDFHx1 to SDFHx2 in place. Each had been
+assigned a spot whose right edge was two sites from a tap, the least that padding allows, and the wider cell
+grew into it. The repair upsized 146 slice registers in this try and 9 in release run 6, which had the same
+assignment rule.
+
+Fixes (e7d8823)
+---------------
+
+- ``flow/floorplan/slices.py`` places each slice register with the room of the widest drive of its flop type
+  (SDFHx4, 1.674 um), so that an upsized register keeps the padding to its neighbours and the taps. The row
+  fill check still uses the register's own width. On the try's export, no register and neighbour came
+  closer than two sites with that room.
+- ``PLACE_DENSITY`` is 0.70. The movable cells, inflated for routability, take about 13,700 um2 of the
+  24,080 um2 free in the frozen core, so 0.62 needed 92% of it. Global placement alone, from the try's
+  database, at three densities (5 threads each):
+
+=========  =====================================================  ==========  ===================
+density    end of global placement                                HPWL        weighted congestion
+=========  =====================================================  ==========  ===================
+0.62       converged at overflow 0.10 after spreading             1.316 m     1.354
+0.66       diverged, reverted to overflow 0.21                    0.865 m     (not given)
+0.70       converged at overflow 0.10                             0.869 m     1.161
+=========  =====================================================  ==========  ===================
+
+The placement of release runs 5 and 6 (one database) had also diverged and was reverted at overflow 0.22
+(0.880 m).
+
+Second try (e7d8823)
+--------------------
+
+The floorplan and global placement ran again with the new slice assignment: global placement converged at
+iteration 1,084, overflow 0.10, 0.860 m, weighted congestion 1.156. The repair after placement found 655 slew
+and 58 capacitance violations (1,952 buffers), and detailed placement passed its checks with no padding
+violation. The tree stage put the 17,526 core_clk sinks at 324.3 to 382.5 ps at SS, and port registers
+within 17.3 ps of their mean. The global-route stage routed the clock nets again alone (36,279.9 um) and
+read the tree at 320.0 to 379.0 ps on the global routes, with port registers within 17.1 ps; its first
+routing had setup -403.4 ps at SS, hold -3.5 ps at FF, and 2,599 slew and 7 capacitance misses.
