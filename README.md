@@ -57,7 +57,7 @@ on the placed database. It takes about 17 minutes on 15 cores.
 The flow's stages are `make synth`, `make floorplan`, `make global_place`, `make place`, `make scan`, `make
 cts`, `make global_route`, `make route`, `make eco_vt` and `make finish` (GDS). Each saves its database under
 `build/porpoise_fec` and reruns only when the content of its inputs changes, and `FLOW_VARIANT` puts a run in
-a folder of its own. The tree stage (`flow/cts.tcl`) builds both clock trees with `flow/clock_tree.tcl`,
+a folder of its own. After global placement each output port's buffer is moved beside its pin (`flow/port_buffers.tcl`). The tree stage (`flow/cts.tcl`) builds both clock trees with `flow/clock_tree.tcl`,
 orders the scan chains along them and repairs timing. The global-route stage routes every net, then routes the
 clock nets again with only each other's wires on the grid and the signal nets around them, then repairs slew and capacitance, setup and hold in
 rounds with margins, on an estimate fitted to an extraction of this design (`make rc_calibration`, checked by
@@ -111,22 +111,19 @@ slip_pause and slip_budget. An RTL change needs a reason from a report, a review
   not changed), hold +3.1 ps at FF, and the worst signal slew 308 ps at SS against 320 ps. A change that
   moves the tree or the routing can cross any of them.
 - Release 1.1's block was built from the RTL before 25f8195, so it still has the three faults that 25f8195
-  mends. Release run 5 (`make signoff` of 7fc6427 in a clean clone, runs/release_run5.rst) builds the mended
-  RTL with the new clock tree (`flow/clock_tree.tcl`, specification section Clock tree) and had reached
-  detailed routing when this state was recorded. Until it passes a whole sign-off, release 1.1 stands.
-- Release run 5's tree stage: 1,342 cells (345 buffers, 790 clock gates, 207 delay cells), 324.7 to 363.7
-  ps at SS, port registers within 14.8 ps of their mean (release run 4: 3,369 cells, 335 to 459 ps). Its
-  global-route stage, which routes the clock nets alone first (runs/clock_tree.rst), read 313.3 to 359.8 ps
-  and 16.2 ps on the global routes, and its report passed: setup +25.0 ps at SS, hold +30.4, +18.1 and
-  +10.0 ps at SS, TT and FF, no slew pin inside the 25% margin, 332 hold buffers (96 from the hold repair, 236 from the scan step at
-  169 scan shift inputs; release run 4: 2,204).
-- Release run 5's detailed router converged slowly: 87,808 markers after its first pass, 96 after its
-  twenty-first, 3 h 21 min in, when this state was recorded. The clock nets' routes, read in after the
-  routing of every net, add demand on 16,686 GCell edges, and on 316 of them take it above the highest
-  demand that the routing of every net left on that layer anywhere (237 on M3, 74 on M5, 5 on M6), most in
-  the west of the block (x 34 to 68 um). The global router's own map does not show that overflow, and it is
-  the likely cause (a count from the stage's segment files, with that highest demand standing in for the
-  capacity, which the files do not give).
+  mends. Release run 6 (`make signoff` of a126453 on release run 5's tree, runs/release_run6.rst) built the
+  mended RTL to a routed block: 0 router markers after 9 passes in 45 min, setup +11.2 ps at SS and hold +3.5
+  ps at FF after `eco_vt`, and 26 sign-off checks and every own check passed. Its sign-off failed the
+  die-area goal, because `flow/floorplan/outline.py` still sized the outline from each netlist and made it
+  276.048 x 140.400 um, and the record. 524f224 holds the frozen outline. Release run 7
+  (runs/release_run7.rst) builds that outline. Its placement needed a density of 0.70, room for upsized
+  slice registers (e7d8823) and the output buffers moved beside their pins (5de1550), and it had not reached
+  detailed routing when this state was recorded. Until a run passes a whole sign-off, release 1.1 stands.
+- Release run 5's detailed router converged slowly (96 markers after pass 20) because the global router's
+  grid held no usage after `grt::read_segments` and an incremental round (heat map mean 41.8% against
+  70.6% after routing every net), so the repair nets were routed as if on an empty grid
+  (runs/clock_tree.rst). The global-route stage now routes every net and then reroutes the clock nets and
+  the signal nets in three incremental rounds, and release run 6 routed in 45 min.
 - The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
   fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
   path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
