@@ -62,3 +62,27 @@ violation. The tree stage put the 17,526 core_clk sinks at 324.3 to 382.5 ps at 
 within 17.3 ps of their mean. The global-route stage routed the clock nets again alone (36,279.9 um) and
 read the tree at 320.0 to 379.0 ps on the global routes, with port registers within 17.1 ps; its first
 routing had setup -403.4 ps at SS, hold -3.5 ps at FF, and 2,599 slew and 7 capacitance misses.
+
+The global-route stage's report then stopped the run on two output ports inside the 25% slew margin at SS:
+
+.. code-block:: text
+
+   Pin                                    Limit    Slew   Slack
+   dec_word[6]                           240.00  302.57  -62.57 (VIOLATED)
+   dec_corrected[7]                      240.00  272.19  -32.19 (VIOLATED)
+
+The stage had already taken the buffers of 16 output ports in the margin to BUFx6f, and these two stayed in
+it. Global placement had put their buffers at x 185.6 and 196.9 um, 78 to 89 um west of their pins on the
+east edge, and ``repair_design`` leaves the net from an output buffer to its port as it is. The rest of the
+report passed: setup +25.4, +155.8 and +226.6 ps at SS, TT and FF, hold +29.6, +17.4 and +10.1 ps, no slew
+pin over 320 ps and no capacitance pin over its limit. The stage took 1:45:35 at 4.3 GB.
+
+Third try (5de1550)
+-------------------
+
+``flow/port_buffers.tcl`` runs after global placement and moves each output port's buffer to the core edge
+beside its pin, where detailed placement legalises it; the repair after placement then buffers the longer
+nets in front of them. It moved 225 buffers, the farthest by 100.3 um. The repair after placement found 708
+slew and 58 capacitance violations (2,016 buffers in 636 nets, 218 s), detailed placement ended at 0.899 m
+HPWL with no padding violation, and the tree put the core_clk sinks at 324.6 to 381.3 ps at SS with port
+registers within 16.6 ps of their mean.
