@@ -86,3 +86,32 @@ nets in front of them. It moved 225 buffers, the farthest by 100.3 um. The repai
 slew and 58 capacitance violations (2,016 buffers in 636 nets, 218 s), detailed placement ended at 0.899 m
 HPWL with no padding violation, and the tree put the core_clk sinks at 324.6 to 381.3 ps at SS with port
 registers within 16.6 ps of their mean.
+
+The global-route stage ran from about 19:45 to 21:15 (1:30:03, 4.3 GB). Routing every net took 646 s; the
+clock nets routed again alone came to 36,163.1 um (36,797.5 um in the routing of every net), and the tree read
+317.8 to 375.8 ps at SS on the global routes, with port registers within 23.3 ps of their mean. The first
+routing had setup -352.3 ps at SS, hold +0.7 ps at FF, and 2,636 slew and 7 capacitance misses.
+
+=======  ============================================================  =====================================
+round    repair                                                        after the round
+=======  ============================================================  =====================================
+1        2,999 slew buffers in 1,241 nets (2,898 s), 81 hold buffers,  setup +7.3 ps SS, hold +10.0 ps FF,
+         247 scan hold buffers at 175 scan shift inputs                578 pins inside the margin
+2        245 slew buffers in 104 nets, 1 scan hold buffer              setup +25.1 ps, 69 pins
+3        26 slew buffers in 13 nets                                    5 pins
+4        2 slew buffers in 1 net                                       0 pins
+=======  ============================================================  =====================================
+
+No output port came inside the margin, so the output step had nothing to do. The stage's report on the
+written database passed:
+
+.. code-block:: text
+
+   global route report SS: setup WNS 24.9 ps TNS 0.0 ps, hold WNS 29.8 ps TNS 0.0 ps
+   global route report SS: 0 slew pins over 320 ps; over 240 ps (the 25% margin) 0 on signal nets and 0 on clock nets; 0 capacitance pins over their limit
+   global route report TT: setup WNS 139.7 ps TNS 0.0 ps, hold WNS 18.4 ps TNS 0.0 ps
+   global route report FF: setup WNS 209.9 ps TNS 0.0 ps, hold WNS 9.6 ps TNS 0.0 ps
+
+Detailed routing started at 21:15 with 13 threads. What it reached before this record was written is stated
+below; the routed block, ``eco_vt``, the GDS, the whole sign-off, the project's own checks and the views of
+the frozen outline have not been made.

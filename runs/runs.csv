@@ -54,3 +54,5 @@ grt-first-routing,"25f8195 tree stage (release run 5's clone), global-route stag
 release-run5,"make signoff of 25f8195 to the tree, then of 7fc6427 (clean clone, no swap)",detailed route (in progress),25.0,0,10.0,0,"96 markers after pass 20, 3 h 21 min in",,"tree 1,342 cells 324.7 to 363.7 ps; global-route report setup +25.0 ps SS, hold +10.0 ps FF, no slew pin in the margin, 332 hold buffers; see release_run5.rst"
 release-run6,"make signoff of a126453 from release run 5's tree (clean clone, no swap)",sign-off (FAIL),11.2,0,3.5,0,"0 markers after pass 8, route 45:40",38757,"die 276.048 x 140.400 um (outline sized from the grown netlist), sign-off FAIL on the die-area goal and the record, 26 checks passed; own checks and views passed; see release_run6.rst"
 release-run7-try1,"make signoff of 524f224 (frozen outline, synthesis kept)",detailed placement (failed),,,,,,38427,"density 0.62: global placement spread to 1.32 m HPWL (0.92 m in release run 6), 3,827 buffers at placement repair; DPL padding check failed on 6 upsized syndrome registers beside taps"
+release-run7-try2,"make signoff of e7d8823 (density 0.70, slice room for upsizing)",global route (report failed),25.4,0,10.1,0,,38427,"placement 0.860 m HPWL; tree 324.3 to 382.5 ps; report stopped on dec_word[6] 302.6 ps and dec_corrected[7] 272.2 ps at SS, buffers 78 to 89 um from their pins"
+release-run7-try3,"make signoff of 5de1550 (output buffers beside their pins)",global route (passed); detailed route in progress,24.9,0,9.6,0,,38427,"225 output buffers moved; tree 324.6 to 381.3 ps, port registers 16.6 ps; stage 1:30:03, 3,272 slew buffers in 4 rounds, 329 hold buffers; 0 pins in the 25% slew margin"
