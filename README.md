@@ -117,8 +117,9 @@ slip_pause and slip_budget. An RTL change needs a reason from a report, a review
   die-area goal, because `flow/floorplan/outline.py` still sized the outline from each netlist and made it
   276.048 x 140.400 um, and the record. 524f224 holds the frozen outline. Release run 7
   (runs/release_run7.rst) builds that outline. Its placement needed a density of 0.70, room for upsized
-  slice registers (e7d8823) and the output buffers moved beside their pins (5de1550), and it had not reached
-  detailed routing when this state was recorded. Until a run passes a whole sign-off, release 1.1 stands.
+  slice registers (e7d8823) and the output buffers moved beside their pins (5de1550). Its global-route report
+  passed (setup +24.9 ps at SS, hold +9.6 ps at FF, no pin in the 25% slew margin), and it was in detailed
+  routing when this state was recorded. Until a run passes a whole sign-off, release 1.1 stands.
 - Release run 5's detailed router converged slowly (96 markers after pass 20) because the global router's
   grid held no usage after `grt::read_segments` and an incremental round (heat map mean 41.8% against
   70.6% after routing every net), so the repair nets were routed as if on an empty grid
