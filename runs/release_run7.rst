@@ -112,6 +112,7 @@ written database passed:
    global route report TT: setup WNS 139.7 ps TNS 0.0 ps, hold WNS 18.4 ps TNS 0.0 ps
    global route report FF: setup WNS 209.9 ps TNS 0.0 ps, hold WNS 9.6 ps TNS 0.0 ps
 
-Detailed routing started at 21:15 with 13 threads. What it reached before this record was written is stated
-below; the routed block, ``eco_vt``, the GDS, the whole sign-off, the project's own checks and the views of
-the frozen outline have not been made.
+Detailed routing started at 21:15 with 13 threads. At 21:43, when this record was written, it had 47,117
+markers after pass 0 and 9,582 after pass 1 (release run 6: 43,050 and 8,966) and was in pass 2. The routed
+block, ``eco_vt``, the GDS, the whole sign-off, the project's own checks and the views of the frozen outline
+have not been made.
