@@ -269,10 +269,8 @@ ff4bdb0), from 17,501 flops counted at SDFHx1, 7,630 um2 of logic, 5,618 um2 of 
      - 270.432 x 135.540 um, 36,654.4 um2, at 53.98% starting utilization
 
 The outline joins the specification's limits as a goal. ``flow/floorplan/outline.py`` holds it for every
-later netlist, reports the utilization and stops the flow above 58%. The RTL of commit 25f8195, with the
-trigger and row schedule mends, fills it to 54.44% (14,179 um2 of standard cells and 17,648 flops). Until
-commit 524f224 the script sized the outline from each netlist, and that RTL grew it to 276.048 x 140.400 um,
-which release run 6 built and which failed the die-area goal. Data flows from west to east.
+later netlist, reports the utilization and stops the flow above 58%. The current RTL fills it to 54.44%
+(14,179 um2 of standard cells and 17,648 flops). Data flows from west to east.
 
 .. code-block:: text
 
