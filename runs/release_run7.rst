@@ -1,5 +1,5 @@
-Release run 7: the frozen outline (session 17)
-==============================================
+Release run 7: the frozen outline (sessions 17 and 18)
+=======================================================
 
 Release run 6 built the mended RTL of 25f8195 in an outline that ``flow/floorplan/outline.py`` had sized from
 its netlist, 276.048 x 140.400 um, and its sign-off failed the die-area goal of the frozen outline
@@ -116,3 +116,73 @@ Detailed routing started at 21:15 with 13 threads. At 21:43, when this record wa
 markers after pass 0 and 9,582 after pass 1 (release run 6: 43,050 and 8,966) and was in pass 2. The routed
 block, ``eco_vt``, the GDS, the whole sign-off, the project's own checks and the views of the frozen outline
 have not been made.
+
+Fourth try (c54eff5, a new machine)
+-----------------------------------
+
+The third try's clone and build were gone when the next session started (a new machine). ``make signoff
+SIGNOFF_FLAGS=--record`` ran in a clean clone of c54eff5 under /var/cache, ``build/`` empty at its start, no
+swap file, no environment override, from 22:09:23. c54eff5 has the flow files of 5de1550; the commits
+between change records only. Every stage ran from synthesis. Times are those of the stage stamps and of each
+step's log line.
+
+=========================  ==========  ===========  =======================================================
+stage                      ended at    wall time    peak memory (largest step)
+=========================  ==========  ===========  =======================================================
+synthesis                  22:12:40    3:17         0.9 GB (yosys 2:47.9 at 0.7 GB)
+floorplan                  22:15:19    2:39         1.2 GB
+global placement           22:18:21    3:02         1.7 GB
+placement                  22:25:52    7:31         1.7 GB (resizing 4:39.8, detailed 2:50.0)
+scan                       22:26:08    0:16         (no line in its log)
+tree                       22:31:19    5:11         (no line in its log)
+global route               23:51:27    1:20:08      4.3 GB (stage 1:17:32)
+route                      00:26:00    34:33        21.3 GB (detailed routing 34:16 at 13 threads)
+eco_vt                     00:32:14    6:14         (three timing sessions and the apply session)
+finish                     00:40:09    7:55         4.0 GB (report 7:27.2)
+=========================  ==========  ===========  =======================================================
+
+Placement, the tree and the global-route stage repeated the third try's figures: 0.899 m HPWL at the end of
+detailed placement, core_clk sinks at 324.6 to 381.3 ps at SS with port registers within 16.6 ps of their
+mean, and the same global-route report (setup +24.9, +139.7 and +209.9 ps at SS, TT and FF, hold +29.8,
++18.4 and +9.6 ps, no slew pin in the 25% margin, no output port in it).
+
+The detailed router's markers after each pass were 47,117, 9,582, 8,089, 647, 73, 23, 23 and 0 (passes 0 to
+7). ``eco_vt`` read the routed block at setup -46.7 ps at SS and hold -0.4 ps at FF. Its first slow session
+made 593 swaps (setup -46.7 to +11.0 ps), the fast session 3 (hold -0.4 to +3.9 ps), and the
+second slow session none; the 596 swaps were made on the routed database with no net routed again.
+
+Sign-off (``build/signoff/full`` of the clone, 00:40 to 01:10:54, ``-j 8``, with ``--record``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 372 s
+   PASS  clocks       16 of 16 items passed, 790 s
+   PASS  electrical   13 of 13 items passed, 368 s
+   PASS  routing      6 of 6 items passed, 991 s
+   PASS  drc          3 of 3 items passed, 1278 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS porpoise_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=================================  =============================================================================
+figure                             fourth try (sign-off's report)
+=================================  =============================================================================
+setup, func                        +11.0 ps at SS (key solver to root counter), +149.6 TT, +220.3 FF;
+                                   output ports +29.3 ps at SS
+hold, func and shift               +3.9 ps at FF (latency line read address to row buffer 1), +11.4 TT, +21.8 SS
+clocks                             core_clk port skew 20.9 ps at SS (327 port registers), 15.9 TT, 14.5 FF;
+                                   clock slew 57.1 ps of 60
+slew, capacitance                  0 pins over; worst slew 316.6 ps at SS of 320, worst load 17.9 fF of 23.0
+routing, drc, lvs                  0 router markers, 0 shorts, 0 of 91,568 signal nets open, no net above M7;
+                                   drc 258 rules, 0 judged markers; lvs 7 of 7
+static IR drop                     1.70% VDD (10.7 mV), 1.26% VSS (7.95 mV)
+power                              53.30 mW at SS on the workload (row buffers 19.32 mW)
+size                               82,639 synthesized cells, 90,877 placed cells, cell area 15,529.8 um2,
+                                   wire 1,191,572 um, die 274.752 x 139.860 um (38,426.8 um2)
+=================================  =============================================================================
+
+The project's own checks in the same ``make signoff`` passed: four-state reset, slices (largest move 0.000
+um), utilization 54.44%, clock (core_clk 1,487 tree cells, slow insertion 256 to 361 ps), SLVT share 1.01%
+(915 of 90,877 cells), scan shift through 9 chains, and flow timing (80 endpoints within 0.00 ps of
+sign-off).
+

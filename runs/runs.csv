@@ -56,3 +56,4 @@ release-run6,"make signoff of a126453 from release run 5's tree (clean clone, no
 release-run7-try1,"make signoff of 524f224 (frozen outline, synthesis kept)",detailed placement (failed),,,,,,38427,"density 0.62: global placement spread to 1.32 m HPWL (0.92 m in release run 6), 3,827 buffers at placement repair; DPL padding check failed on 6 upsized syndrome registers beside taps"
 release-run7-try2,"make signoff of e7d8823 (density 0.70, slice room for upsizing)",global route (report failed),25.4,0,10.1,0,,38427,"placement 0.860 m HPWL; tree 324.3 to 382.5 ps; report stopped on dec_word[6] 302.6 ps and dec_corrected[7] 272.2 ps at SS, buffers 78 to 89 um from their pins"
 release-run7-try3,"make signoff of 5de1550 (output buffers beside their pins)",global route (passed); detailed route in progress,24.9,0,9.6,0,,38427,"225 output buffers moved; tree 324.6 to 381.3 ps, port registers 16.6 ps; stage 1:30:03, 3,272 slew buffers in 4 rounds, 329 hold buffers; 0 pins in the 25% slew margin"
+release-run7-try4,"make signoff SIGNOFF_FLAGS=--record of c54eff5 from an empty build (clean clone, no swap)",sign-off (PASS),11.0,0,3.9,0,"0 markers after pass 7, route 34:33",38427,"SIGNOFF PASS, 27 checks passed; own checks and views passed; release 1.2; global route 1:20:08; eco_vt 596 swaps; clock slew 57.1 ps, port skew 20.9 ps, power 53.30 mW, IR 1.70%; see release_run7.rst"
