@@ -5,15 +5,15 @@ Integration notes
 four copies, one per 100G port. These notes, the interface specification and the hand-off views give what the
 top level needs to place, connect, clock, supply and time the copies without reading the flow.
 
-The figures below come from the views of release 1.1 where a section says so: release run 4, ``make
-signoff`` of d450a8b from an empty build in a clean clone, flow variant ``base``, with its views written by
-``make views-only`` at 04630a2 (runs/release_run3.rst). The whole sign-off on its results at 7e27640
-ended SIGNOFF PASS with 27 checks passed: setup +10.8 ps at SS and hold +3.1 ps at FF (estimates, see Power), core_clk port skew 47.3 ps at SS, no slew or
-capacitance pin over its limit, routing, drc, lvs and ir among them. The clock latencies, power and drop
-below, the per-bus margins and the boundary slacks are release 1.1's, from the views' model checks
-(``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check`` of its build). The block's
-pins, outline and M9 straps are those of run 4 and of every run since: the outline is frozen, and the pins
-and the straps do not depend on the routing. Figures from other runs name their run.
+The figures below are release 1.2's unless a section names another run: release run 7, ``make signoff
+SIGNOFF_FLAGS=--record`` of c54eff5 from an empty build in a clean clone, flow variant ``base``, which wrote
+the views in the same target (runs/release_run7.rst, fourth try). Its whole sign-off ended SIGNOFF PASS with
+27 checks passed: setup +11.0 ps at SS and hold +3.9 ps at FF (estimates, see Power), core_clk port skew
+20.9 ps at SS, no slew or capacitance pin over its limit, routing, drc, lvs and ir among them. The clock
+latencies, the per-bus margins and the boundary slacks come from the views' model checks
+(``porpoise_fec_SS.lib.check`` and ``porpoise_fec_FF.lib.check`` of its build), and power and drop from its
+sign-off. The outline and the M9 straps are frozen; the pins are those of release run 7, placed by the flow
+from the same outline, and the pin map document is its table.
 
 Views
 -----
@@ -60,8 +60,9 @@ signoff`` fails when a view is missing or one of the view checks fails.
      - ``slices/``
      - ``slices.py`` and ``slices.tcl`` of the checkout, and the table of positions that the run placed.
 
-The platform's extraction rules hold one corner, so one SPEF serves the slow and the fast corner. For run 4
-it equals the flow's final SPEF and the sign-off extraction apart from the date line.
+The platform's extraction rules hold one corner, so one SPEF serves the slow and the fast corner. For
+release run 7 it equals the flow's final SPEF and sign-off's extraction at SS, TT and FF apart from the date
+line.
 
 The SDC views are the committed constraints as the timer reads them in each mode, with both corners and the
 extracted parasitics loaded. Each port budget is written against its reference pin (the register nearest the
@@ -108,17 +109,17 @@ edges.
      - 72
      - ``ctl_in_data`` (bit 31 west), ``ctl_in_valid``, ``ctl_in_last``, ``ctl_in_ready``, ``fabric_clk``,
        ``fabric_rst_n``, ``ctl_out_ready``, ``ctl_out_valid``, ``ctl_out_last`` and ``ctl_out_data`` (bit 31
-       west), from x = 81.852 um to 150.012 um, above the macro row.
+       west), from x = 80.988 um to 149.148 um, above the macro row.
    * - south
      - 22
-     - ``scan_en``, ``core_rst_n``, ``core_clk`` and ``test_mode`` at x = 140.7 um to 143.6 um, the middle
+     - ``scan_en``, ``core_rst_n``, ``core_clk`` and ``test_mode`` at x = 139.9 um to 142.8 um, the middle
        of the edge. The scan ports of chains 0 to 2 lie in the gap west of the macro row and those of chains
        3 to 8 in the gap east of it, each ``scan_in`` west of its ``scan_out``.
 
 Several inputs present a large load to the top's drivers, the port's net inside the block. In the SS model the
-largest pin capacitances are 24.1 fF on ``ctl_in_data``, 14.4 fF on ``fabric_clk``, 12.0 fF on
-``ctl_in_last``, 11.9 fF on ``ctl_in_valid``, 8.8 fF on ``ctl_out_ready`` and 8.4 fF on ``test_mode``. The
-``rx_data`` pins are at most 2.4 fF and ``core_clk`` is 1.4 fF.
+largest pin capacitances are 24.4 fF on ``ctl_in_data``, 14.3 fF on ``ctl_out_ready``, 10.8 fF on
+``ctl_in_valid``, 9.7 fF on ``test_mode``, 7.0 fF on ``ctl_in_last`` and 5.0 fF on ``core_rst_n``. The
+``rx_data`` pins are at most 2.3 fF, ``core_clk`` is 2.6 fF and ``fabric_clk`` 2.5 fF.
 
 Clocks at the block's pins
 --------------------------
@@ -127,8 +128,7 @@ The top drives ``core_clk`` and ``fabric_clk`` at the block's pins, and the bloc
 its registers. The port budgets count from the mean arrival at those registers, so the top balances its
 tree to deliver the edge at the block's clock pin that much earlier than at its own registers that exchange
 data with the block. The latencies below are measured from an ideal edge at the pin, without derates, in the
-sessions that wrote the models (release run 4; release 1.0's were 294.1, 347.4 and 479.3 ps for core_clk at
-SS).
+sessions that wrote the models.
 
 .. list-table::
    :header-rows: 1
@@ -141,31 +141,33 @@ SS).
      - Latest (ps)
    * - ``core_clk``
      - SS
-     - 287.7
-     - 358.5
-     - 446.9
+     - 257.0
+     - 291.7
+     - 327.9
    * - ``core_clk``
      - FF
-     - 179.7
-     - 227.1
-     - 307.5
+     - 159.9
+     - 183.0
+     - 215.0
    * - ``fabric_clk``
      - SS
-     - 106.3
-     - 110.2
-     - 114.4
+     - 126.6
+     - 140.3
+     - 147.1
    * - ``fabric_clk``
      - FF
-     - 70.3
-     - 73.0
-     - 75.7
+     - 81.3
+     - 89.2
+     - 93.6
 
 The earliest and latest figures are the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
-In run 4, sign-off's own mean arrival was later than the models' (``core_clk`` 438.2 ps at SS and 257.1 ps
-at FF, ``fabric_clk`` 154.0 ps and 83.3 ps, against 385.9, 238.1, 97.2 and 65.5 ps in its models). A session that differed from the models' only in keeping the block's BUFx2_ASAP7_75t_R driver on
-the clock pins gave exactly those figures: the driver's slow edge into the pin's 11 fF to 14 fF costs 52 ps
-and 57 ps at SS and 19 ps and 18 ps at FF. A top that balances against sign-off's figures is off by that
-much, and a top whose edge at the pin is slower than an ideal one adds its own share the same way.
+Sign-off's own mean arrival at the port registers, which drives each clock pin from the SDC's
+BUFx2_ASAP7_75t_R, is later than the models' means: ``core_clk`` 306.8 ps at SS and 190.1 ps at FF,
+``fabric_clk`` 154.8 ps and 96.1 ps, against 291.7, 183.0, 140.3 and 89.2 ps. The models have no driver on
+the clock pins, and the difference (7 ps to 15 ps) is taken to be that driver's edge; on release run 4's
+block a session that differed from the models' only in keeping the driver gave sign-off's figures exactly,
+and that session was not repeated for release run 7. A top that balances against sign-off's figures is off
+by that much, and a top whose edge at the pin is slower than an ideal one adds its own share the same way.
 
 Timing at the boundary
 ----------------------
@@ -218,18 +220,19 @@ The models carry neither the 5% OCV derate nor the clock uncertainty. The top ap
 its clocks and derates the models' delay arcs like its own cells, but a check arc takes no derate, so the
 block's share of OCV on an input path is missing from it. An output arc has one delay, taken from the latest
 path, and counts the port's net inside the block into its driver's load (the pin's capacitance is that net,
-and the top adds it), so the arc reads up to 29.5 ps later than the block's own path at SS and 17.5 ps at
-FF (release run 4; release 1.0: 32.4 ps and 18.3 ps). That errs safe for setup at the top's registers and unsafe for hold. No arc of either model passes a row
+and the top adds it), so the arc reads up to 1.5 ps later than the block's own path at SS and 0.7 ps at FF,
+since each output's buffer stands beside its pin. That errs safe for setup at the top's registers and unsafe
+for hold. No arc of either model passes a row
 buffer, so neither rests on the row buffer's typical-only view and neither is marked as an estimate.
 
 ``tests/views/model_check.py`` holds every arc table against the block's own timing in the same session and
 on the model's own terms: setup, hold and clock-tree arcs must equal it within 1 ps for each transition, and
-an output arc must not be earlier than it by more than 1 ps. In release run 4 it compared 1,158 tables at each
+an output arc must not be earlier than it by more than 1 ps. In release run 7 it compared 1,158 tables at each
 corner, and the largest difference on setup, hold and clock-tree arcs was 0.001 ps. It also prints what
 the top must keep beyond the models, per bus, taking the top to derate the models' delay arcs by the same 5%
 as its own cells.
 
-.. list-table:: Margin the top must keep beyond the models (release run 4, the largest of each group's buses, ps)
+.. list-table:: Margin the top must keep beyond the models (release run 7, the largest of each group's buses, ps)
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
@@ -241,31 +244,31 @@ as its own cells.
      - Output hold SS
      - Output hold FF
    * - ``rx_data``, ``rx_valid``
-     - 28.9
-     - 17.0
-     - 29.3
-     - 17.3
+     - 23.9
+     - 13.9
+     - 24.5
+     - 14.3
      -
      -
    * - ``ctl_*`` inputs
-     - 26.0
-     - 14.0
-     - 12.0
-     - 7.6
+     - 29.1
+     - 15.5
+     - 13.9
+     - 8.3
      -
      -
    * - ``core_rst_n``, ``fabric_rst_n``
-     - 19.9
-     - 12.2
-     - 20.3
-     - 12.3
+     - 18.8
+     - 11.2
+     - 19.2
+     - 11.4
      -
      -
    * - ``scan_in``
-     - 30.4
-     - 17.2
-     - 30.9
-     - 17.4
+     - 25.2
+     - 14.5
+     - 25.9
+     - 14.9
      -
      -
    * - ``dec_*``
@@ -273,43 +276,41 @@ as its own cells.
      -
      -
      -
-     - 51.6
-     - 29.5
+     - 30.9
+     - 16.7
    * - ``trig_fire``
      -
      -
      -
      -
-     - 17.3
-     - 9.0
+     - 18.2
+     - 10.2
    * - ``ctl_*`` outputs
      -
      -
      -
      -
-     - 41.5
-     - 19.7
+     - 18.5
+     - 9.8
    * - ``scan_out``
      -
      -
      -
      -
-     - 19.7
-     - 11.6
+     - 20.1
+     - 10.8
 
 Setup at the top's registers that take the block's outputs needs no margin beyond the models. The hold margin
-to leave at the boundary is therefore 30.9 ps at SS and 17.4 ps at FF on the block's inputs (``scan_in``; 29.3
-ps and 17.3 ps on ``rx_*``), and 51.6 ps at SS and 29.5 ps at FF at the top's registers that take its outputs
-(``dec_data``). Timing the boundary flat, with the
-block's netlist and SPEF, removes the need for these margins. That flat run has not been made.
+to leave at the boundary is therefore 25.9 ps at SS and 14.9 ps at FF on the block's inputs (``scan_in``; 24.5
+ps and 14.3 ps on ``rx_*``), and 30.9 ps at SS and 16.7 ps at FF at the top's registers that take its outputs
+(``dec_data``). Timing the boundary flat, with the block's netlist and SPEF, removes the need for these
+margins. That flat run has not been made.
 
 In the same sessions, on the block's own terms with derates and uncertainty but without driving cells, every
-port met its setup budget at both corners, the least setup slack being 35.9 ps (``dec_data`` at SS), and
-every port but one met its hold budget: ``fabric_rst_n`` read -3.7 ps at FF (+1.8 ps at SS), the next
-least being 12.0 ps (``rx_data`` at FF). Sign-off, which gives the inputs their driving cells, met hold at
-FF on every path (+3.1 ps at worst), so the miss is the session's, without a driver's slower edge at the
-pin; a top that drives ``fabric_rst_n`` with a sharper edge than the SDC's driving cell should time that
-input flat. Release 1.0's sessions read 43.0 ps and 11.4 ps (``fabric_rst_n`` at FF).
+port met its setup and its hold budget at both corners. The least setup slack was 30.3 ps (``dec_data`` at
+SS). The least hold slack was 1.9 ps (``rx_data`` at FF), the next 4.7 ps (``core_rst_n`` at FF); at SS it
+was 22.9 ps (``core_rst_n``). A top that drives ``rx_data`` with a sharper edge than the SDC's driving cell
+has less than those 1.9 ps and should time that input flat.
 
 Resets
 ------
@@ -330,13 +331,13 @@ pad (``flow/floorplan/power_sources.py`` writes them). Each copy must therefore 
 south and west of a VDD bump of the ASIC's grid. A copy placed otherwise needs its drop analysis run again
 with its own points.
 
-At SS, with the testbench workload at 1.0 GHz, one copy takes 57.05 mW, 19.32 mW of it in the row buffers
-(release run 4, sign-off's power check; release 1.0: 56.75 mW). These figures and the block's setup and hold
+At SS, with the testbench workload at 1.0 GHz, one copy takes 53.30 mW, 19.32 mW of it in the row buffers
+(release run 7, sign-off's power check). These figures and the block's setup and hold
 slack at SS and FF are estimates, because the row buffers enter them through the typical-only
 ``fakeram_256x128`` Liberty model. It has one condition, 0.7 V and 25 C, and the constraints derate its
-delays by 10% at both corners. The static drop from the bumps to the cells
-is 1.75% on VDD (11.0 mV) and 1.11% on VSS (7 mV) in the same run, against the specification's 3% per rail. That is the block's own share of the drop, and the drop of the top's grid and
-package up to the bumps adds to it.
+delays by 10% at both corners. The static drop from the bumps to the cells is 1.70% on VDD (10.7 mV) and
+1.26% on VSS (7.95 mV) in the same run, against the specification's 3% per rail. That is the block's own
+share of the drop, and the drop of the top's grid and package up to the bumps adds to it.
 
 Test
 ----
@@ -355,18 +356,18 @@ shift order.
      - Output
      - Flops
      - Output inverted
-   * - 0
-     - ``core_clk``
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 2,171
-     - yes
-   * - 1 to 7
+   * - 0 to 2, 4 to 6
      - ``core_clk``
      - ``scan_in[i]``
      - ``scan_out[i]``
-     - 2,172 each
+     - 2,190 each
      - no
+   * - 3 and 7
+     - ``core_clk``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+     - 2,191 each
+     - yes
    * - 8
      - ``fabric_clk``
      - ``scan_in[8]``
@@ -377,7 +378,7 @@ shift order.
 Slice placement
 ---------------
 
-The registers of the syndrome array (4,096 in run 4) and of the correction lanes (7,696) are placed by
+The registers of the syndrome array (4,096) and of the correction lanes (7,696) are placed by
 script before global placement and fixed there (FIRM), and the rest of the logic is placed around them.
 ``flow/floorplan/slices.tcl`` runs as the flow's ``PRE_GLOBAL_PLACE_SKIP_IO_TCL`` hook on the floorplanned
 database. It writes the rows, the cells already placed and the slice registers to ``slices.txt`` in the
@@ -389,27 +390,23 @@ rows of each column into 16 bands, codeword 0 at the north edge as on the west p
 plane of a slice an equal share of its rows, bit 7 to the north. Every row of a slice holds registers, spread
 evenly over the column, and each row is shifted by a third of the register pitch against the row above. A
 register keeps two sites clear of every other fixed cell when the placers pad cells (``--padding``, from
-``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``). The script stops with an error when a slice's registers would need
-more of a row than ``ROW_FILL`` (40%) allows. Run 4's table was made by the earlier script, which used every
-other row. Nothing in it depends on the outline beyond those spans and the rows,
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``), counting the width of the widest drive of its flop type (SDFHx4,
+1.674 um), so that a register that the repair upsizes in place keeps that room. The script stops with an error when a slice's registers would need
+more of a row than ``ROW_FILL`` (40%) allows. Nothing in it depends on the outline beyond those spans and the rows,
 so a derivative with another outline writes its own ``outline.mk`` (die, core and the ``FLOORPLAN_*``
-spans), as ``flow/floorplan/outline.py`` does from the synthesized netlist, and runs the flow in a variant of
+spans), as ``flow/floorplan/outline.py`` does for this block's frozen outline, and runs the flow in a variant of
 its own. ``make check-slices`` then holds the routed registers to the table, within one row of their
 assigned positions.
 
 What was run and what was not
 -----------------------------
 
-Release run 4 (``make signoff`` of d450a8b from an empty build, runs/release_run3.rst) stopped at the pin
-map, and ``make views-only`` at 04630a2 in the same clone then wrote every view of release 1.1 and passed
-the checks of the abstract, both models (1,158 arc tables each, largest difference 0.001 ps) and both SDC
-views. The release run of release 1.0 (``make signoff`` at d63b9c0 in a clean clone,
-runs/release_run2.rst) wrote every view of release 1.0 and passed the same checks. On run 7's final database after ``eco_vt``, ``make views-only FLOW_VARIANT=run7`` (fb09db0) wrote every
-view, and the checks of the abstract, the models and the SDC views passed (runs/run7_eco4.rst). On run 4's
-final database the same target had written every view and passed the same checks (runs/views_run4.rst),
-and each check was also seen to fail on a hand-edited copy of its view. ``make signoff`` ran ``make views``
-on run 7's final databases before the ECO and after the third ECO (runs/views_run7.rst,
-runs/run7_eco3.rst).
+Release run 7 (``make signoff`` of c54eff5 from an empty build, runs/release_run7.rst) wrote every view of
+release 1.2 and passed the checks of the abstract (404 signal pins, supplies on M9, obstructions on M1 to
+M9), both models (1,158 arc tables each, largest difference 0.001 ps) and both SDC views (read back without a
+warning, 1,237 and 1,235 lines written back the same). The release runs of releases 1.1 and 1.0 wrote and
+passed the same views of their blocks (runs/releases.rst). On run 4's final database each check was also
+seen to fail on a hand-edited copy of its view (runs/views_run4.rst).
 
 Not run: reading the views into a top-level design, routing a top against the abstract, DRC and LVS of a
 top with the GDS, flat timing of a top with the block's netlist and SPEF, the top's drop analysis, and timing

@@ -1,9 +1,36 @@
 Releases
 ========
 
-Porpoise-FEC has two declared releases. Release 1.1 is the current one, and the README gives its targets
-against measured results. Release 1.0, at d63b9c0, ended SIGNOFF OPEN with electrical open after four ECOs on
-its routed block. Every figure here names the run that made it, and the run records named give the logs.
+Porpoise-FEC has three declared releases. Release 1.2 is the current one, and the README gives its targets
+against measured results. Release 1.1, at 7e27640, was built from the RTL before the trigger and row schedule
+mends of 25f8195. Release 1.0, at d63b9c0, ended SIGNOFF OPEN with electrical open after four ECOs on its
+routed block. Every figure here names the run that made it, and the run records named give the logs.
+
+Release 1.2
+-----------
+
+Release 1.2 is declared at commit c54eff5, which builds it: release run 7 (runs/release_run7.rst, fourth
+try), ``make signoff SIGNOFF_FLAGS=--record`` of c54eff5 with the default settings and no environment
+overrides, in a clean clone whose ``build/`` started empty, on a machine with no swap file. Every stage ran
+from synthesis in that build: synthesis to the tree in 22 minutes, the global-route stage 1 h 20 min (4.3 GB
+peak), the route stage 35 min (0 markers after 8 passes, 21.3 GB peak), ``eco_vt`` and the finishing stage
+to 00:40, 2 h 31 min from the start. Sign-off, the project's own checks and the views followed in the same
+target, which ended "make signoff: every step passed; SIGNOFF PASS". The block holds the RTL of 25f8195 in
+the frozen outline of the specification (Floorplan). The commits after c54eff5 change documents and records
+only.
+
+- The whole sign-off (``build/signoff/full`` of the release build, ``-j 8``, with ``--record``) ended SIGNOFF
+  PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, and record,
+  which ``--record`` writes rather than compares). It wrote ``runs/signoff.csv``.
+- The project's own checks passed: four-state reset, slices, utilization 54.44%, clock, SLVT share 1.01%,
+  scan shift through 9 chains, and flow timing (80 endpoints within 0.00 ps of sign-off).
+- The views: every view written and checked (abstract, SS and FF models against the block's timing with
+  1,158 arc tables each, both SDC views read back), and the pin map, copied to doc/pinmap.rst.
+
+The README's table of targets and results is release 1.2's, from release run 7. Against release 1.1, setup at
+SS is +11.0 ps (+10.8), hold at FF +3.9 ps (+3.1), core_clk port skew 20.9 ps at SS (47.3), clock slew
+57.1 ps (43.8), the worst signal slew 316.6 ps at SS (308), power 53.30 mW (57.05) and wire 1,191,572 um
+(1,254,064).
 
 Release 1.1
 -----------
@@ -34,7 +61,50 @@ from ``signoff/pending``. The commits after it fix the pin map script (04630a2) 
   checks (the abstract, the SS and FF models against the block's timing, both SDC views read back). Its
   pin map is byte for byte doc/pinmap.rst, as the pins do not depend on the routing.
 
-The README's table of targets and results is release 1.1's, from release run 4.
+Release 1.1's targets and results, from release run 4 (the README's table until release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.1 (release run 4)
+   * - core clock
+     - 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty
+     - estimate: +10.8 ps at SS on extracted routed wires, func; output ports +35.3 ps; shift +744.1 ps (row buffer paths on the typical-only ``fakeram_256x128`` Liberty model, one condition of 0.7 V and 25 C, its delays derated by 10% in the constraints)
+   * - hold
+     - >= 0 at SS and FF, 8 ps uncertainty
+     - estimate: +3.1 ps at FF, +11.9 ps at TT, +14.4 ps at SS, both modes (row buffer paths on the same model)
+   * - detailed routing
+     - no DRC marker
+     - 0 router markers after 13 passes; routing check 0 violations, 0 shorts, 0 of 96,800 nets open, no net above M7
+   * - drc, lvs
+     - no class beyond a stock block's; no short
+     - drc passed (258 rules), lvs passed (7 of 7)
+   * - clocks
+     - port registers within 50 ps of the mean; clock slew 60 ps
+     - core_clk port skew 47.3 ps at SS, 35.5 ps at TT, 35.7 ps at FF; clock slew 43.8 ps
+   * - slew, capacitance
+     - 320 ps; Liberty capacitance
+     - 0 pins over at SS, TT and FF; worst slew 308 ps at SS, worst load 15.2 fF of 23.0 fF
+   * - static IR drop
+     - 3% per rail
+     - 1.75% VDD (11.0 mV), 1.11% VSS (7 mV)
+   * - power
+     - recorded
+     - estimate: 57.05 mW at SS on the workload, row buffers 19.32 mW (the row buffers' power from the typical-only ``fakeram_256x128`` model at 0.7 V and 25 C)
+   * - SLVT share
+     - at most 28%
+     - 1.12% (1,076 of 96,109 cells; own check)
+   * - latency, throughput
+     - N <= 584 fixed; one row per 256 cycles
+     - 580 cycles; 256 cycles per row
+   * - outline, die goal
+     - frozen 274.752 x 139.860 um
+     - die 38,427 um2 (goal met), utilization 53.98%
+   * - size
+     - 100,000 cells planned
+     - 81,269 synthesized cells; 96,109 placed cells, cell area 16,052 um2; wire 1,254,064 um
 
 Release 1.0
 -----------

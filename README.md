@@ -7,34 +7,36 @@ and Forney lanes, tags each word with its row, column and multiframe, and fires 
 sequence of overhead fields. Every word leaves exactly 580 cycles after it arrived. The block is hardened flat
 as `porpoise_fec` in ASAP7 at 1.0 GHz, with four `fakeram_256x128` row buffers, through OpenROAD-flow-scripts.
 
-![Routed porpoise_fec of release run 4 (d450a8b), cells coloured by unit, row buffers flush south](doc/layout.png)
+![Routed porpoise_fec of release run 7 (c54eff5), cells coloured by unit, row buffers flush south](doc/layout.png)
 
-`flow/layout_picture.py` draws it from release run 4's final database, colouring each standard cell by its
+`flow/layout_picture.py` draws it from release run 7's final database, colouring each standard cell by its
 unit, which is taken from the register names and, for the synthesized logic, from the registers it feeds.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is declared at commit 7e27640 on the block built by release run 4, `make signoff` of d450a8b
-from an empty build in a clean clone on a machine with no swap file, 5 h 30 min to the finishing stage
-(runs/release_run3.rst). The whole sign-off at 7e27640 on that run's results ended SIGNOFF PASS with 27
-checks passed. The project's own checks passed, and the views passed with the pin map script of 04630a2.
-Release 1.0 (d63b9c0, which still builds it), the ECO history and the details of both releases are in
-runs/releases.rst.
+Release 1.2 is declared at commit c54eff5, which builds it: release run 7, `make signoff
+SIGNOFF_FLAGS=--record` of c54eff5 from an empty build in a clean clone on a machine with no swap file,
+2 h 31 min from synthesis to the finishing stage (runs/release_run7.rst, fourth try). Its whole sign-off
+ended SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, and
+record, which `--record` writes rather than compares), and wrote `runs/signoff.csv`. The project's own checks
+and the views passed in the same `make signoff`. The commits after c54eff5 change documents and records only.
+Release 1.2 is the first block of the RTL of 25f8195, with the trigger and row schedule mends. Release 1.1
+(7e27640), release 1.0 (d63b9c0) and the details of each release are in runs/releases.rst.
 
-| Target | Specification | Release 1.1 (release run 4) |
+| Target | Specification | Release 1.2 (release run 7) |
 |---|---|---|
-| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | estimate: +10.8 ps at SS on extracted routed wires, func; output ports +35.3 ps; shift +744.1 ps (row buffer paths on the typical-only `fakeram_256x128` Liberty model, one condition of 0.7 V and 25 C, its delays derated by 10% in the constraints) |
-| hold | >= 0 at SS and FF, 8 ps uncertainty | estimate: +3.1 ps at FF, +11.9 ps at TT, +14.4 ps at SS, both modes (row buffer paths on the same model) |
-| detailed routing | no DRC marker | 0 router markers after 13 passes; routing check 0 violations, 0 shorts, 0 of 96,800 nets open, no net above M7 |
+| core clock | 1.0 GHz, setup slack >= 0 at SS, 5% OCV, 30 ps uncertainty | estimate: +11.0 ps at SS on extracted routed wires, func; output ports +29.3 ps; shift +743.4 ps (row buffer paths on the typical-only `fakeram_256x128` Liberty model, one condition of 0.7 V and 25 C, its delays derated by 10% in the constraints) |
+| hold | >= 0 at SS and FF, 8 ps uncertainty | estimate: +3.9 ps at FF, +11.4 ps at TT, +21.8 ps at SS, both modes (row buffer paths on the same model) |
+| detailed routing | no DRC marker | 0 router markers after 8 passes; routing check 0 violations, 0 shorts, 0 of 91,568 nets open, no net above M7 |
 | drc, lvs | no class beyond a stock block's; no short | drc passed (258 rules), lvs passed (7 of 7) |
-| clocks | port registers within 50 ps of the mean; clock slew 60 ps | core_clk port skew 47.3 ps at SS, 35.5 ps at TT, 35.7 ps at FF; clock slew 43.8 ps |
-| slew, capacitance | 320 ps; Liberty capacitance | 0 pins over at SS, TT and FF; worst slew 308 ps at SS, worst load 15.2 fF of 23.0 fF |
-| static IR drop | 3% per rail | 1.75% VDD (11.0 mV), 1.11% VSS (7 mV) |
-| power | recorded | estimate: 57.05 mW at SS on the workload, row buffers 19.32 mW (the row buffers' power from the typical-only `fakeram_256x128` model at 0.7 V and 25 C) |
-| SLVT share | at most 28% | 1.12% (1,076 of 96,109 cells; own check) |
+| clocks | port registers within 50 ps of the mean; clock slew 60 ps | core_clk port skew 20.9 ps at SS, 15.9 ps at TT, 14.5 ps at FF; clock slew 57.1 ps |
+| slew, capacitance | 320 ps; Liberty capacitance | 0 pins over at SS, TT and FF; worst slew 316.6 ps at SS, worst load 17.9 fF of 23.0 fF |
+| static IR drop | 3% per rail | 1.70% VDD (10.7 mV), 1.26% VSS (7.95 mV) |
+| power | recorded | estimate: 53.30 mW at SS on the workload, row buffers 19.32 mW (the row buffers' power from the typical-only `fakeram_256x128` model at 0.7 V and 25 C) |
+| SLVT share | at most 28% | 1.01% (915 of 90,877 cells; own check) |
 | latency, throughput | N <= 584 fixed; one row per 256 cycles | 580 cycles; 256 cycles per row |
-| outline, die goal | frozen 274.752 x 139.860 um | die 38,427 um2 (goal met), utilization 53.98% |
-| size | 100,000 cells planned | 81,269 synthesized cells; 96,109 placed cells, cell area 16,052 um2; wire 1,254,064 um |
+| outline, die goal | frozen 274.752 x 139.860 um | die 38,427 um2 (goal met), utilization 54.44% (own check) |
+| size | 100,000 cells planned | 82,639 synthesized cells; 90,877 placed cells, cell area 15,530 um2; wire 1,191,572 um |
 
 ## Build and test
 
@@ -65,12 +67,14 @@ rounds with margins, on an estimate fitted to an extraction of this design (`mak
 once, and `eco_vt` mends what the routed block still misses by swapping cells between the kit's R, L and SL
 flavours, which share one layout, so that nothing is routed again. The flow's timing sessions (the
 global-route report, `eco_vt` and the finishing stage's report) read each corner in an openroad session of its
-own, with the constraints read after the parasitics, as sign-off does; on release run 4's block the last two
-read sign-off's slack at every endpoint within 0.001 ps (runs/flow_timing.rst). `ROUTE_SETTINGS` in the
+own, with the constraints read after the parasitics, as sign-off does; on release run 7's block the finishing
+stage's report read sign-off's slack within 0.00 ps on the 80 endpoints that `make check-flow-timing` compares
+(the 20 worst setup and hold at SS and FF), and on release run 4's block the last two sessions read it within
+0.001 ps at every endpoint (runs/flow_timing.rst). `ROUTE_SETTINGS` in the
 environment may set a pass limit for the router (e.g. `DETAILED_ROUTE_END_ITERATION=3`). Threads are pinned by
 stage so that a run repeats: 10 for placement, 13 for detailed routing, 4 for the rest (`PLACE_CORES`,
-`ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 20 GB at 13 threads with the new clock tree
-(release run 5), and reached 42 to 44 GB with release 1.1's.
+`ROUTE_CORES`, `NUM_CORES`). The detailed router peaks at about 21 GB at 13 threads (release run 7: 34 min,
+21.3 GB).
 
 `make signoff` builds the GDS, runs the whole sign-off and then the project's own checks (four-state reset,
 slices, utilization, clock, SLVT share, scan shift, the flow's slack against sign-off's and the views), and
@@ -106,32 +110,18 @@ slip_pause and slip_budget. An RTL change needs a reason from a report, a review
 
 ## Open items
 
-- Margins of release 1.1 (release run 4) are thin in three places: core_clk port skew 47.3 ps at SS
-  against 50 ps (the port registers' step runs on placement estimates after the tree, and its target was
-  not changed), hold +3.1 ps at FF, and the worst signal slew 308 ps at SS against 320 ps. A change that
-  moves the tree or the routing can cross any of them.
-- Release 1.1's block was built from the RTL before 25f8195, so it still has the three faults that 25f8195
-  mends. Release run 6 (`make signoff` of a126453 on release run 5's tree, runs/release_run6.rst) built the
-  mended RTL to a routed block: 0 router markers after 9 passes in 45 min, setup +11.2 ps at SS and hold +3.5
-  ps at FF after `eco_vt`, and 26 sign-off checks and every own check passed. Its sign-off failed the
-  die-area goal, because `flow/floorplan/outline.py` still sized the outline from each netlist and made it
-  276.048 x 140.400 um, and the record. 524f224 holds the frozen outline. Release run 7
-  (runs/release_run7.rst) builds that outline. Its placement needed a density of 0.70, room for upsized
-  slice registers (e7d8823) and the output buffers moved beside their pins (5de1550). Its global-route report
-  passed (setup +24.9 ps at SS, hold +9.6 ps at FF, no pin in the 25% slew margin), and it was in detailed
-  routing when this state was recorded. Until a run passes a whole sign-off, release 1.1 stands.
-- Release run 5's detailed router converged slowly (96 markers after pass 20) because the global router's
-  grid held no usage after `grt::read_segments` and an incremental round (heat map mean 41.8% against
-  70.6% after routing every net), so the repair nets were routed as if on an empty grid
-  (runs/clock_tree.rst). The global-route stage now routes every net and then reroutes the clock nets and
-  the signal nets in three incremental rounds, and release run 6 routed in 45 min.
-- The FF model session of release run 4's views, which reads the func SDC view without driving cells, gives
-  fabric_rst_n a hold slack of -3.7 ps at its port. Sign-off, with the driving cells, met hold at FF on every
-  path (+3.1 ps at worst). The integration notes ask a top with a sharper edge at that pin to time it flat.
+- Release 1.2's margins are thin in four places (release run 7's sign-off): clock slew 57.1 ps against 60
+  ps, the worst signal slew 316.6 ps at SS against 320 ps, hold +3.9 ps at FF and setup +11.0 ps at SS. A
+  change that moves the tree or the routing can cross any of them.
+- Setup, hold and power are estimates wherever a path or a figure passes a row buffer: `fakeram_256x128`
+  has only a typical Liberty model (0.7 V, 25 C), which the constraints derate by 10% at both corners.
+- In the FF model session of release 1.2's views, which reads the func SDC view without driving cells,
+  `rx_data` meets its hold budget by 1.9 ps at its port. A top that drives it with a sharper edge than the
+  SDC's driving cell should time that input flat (integration notes, Timing at the boundary).
 - The scan shift test simulates the final netlist with a zero-delay clock tree, so shift hold rests on the
   static timing of sign-off's shift mode.
-- One mutant survives the standard draw (29 of 30 caught, 20 of 20 in the control draw, in a `signoff run
-  --only lock,design,bench,coverage,mutants` on e51d525's testbench and 25f8195's RTL). It sticks bit 0 of
+- One mutant survives the standard draw (29 of 30 caught, 20 of 20 in the control draw, in release run 7's
+  sign-off). It sticks bit 0 of
   the root counter's step compare at 1, which differs only while the step is 0 after a core reset, and every
   count is cleared at step 1 before step 9 reads it. `make proof` proves that the mutated root counter and
   the original give the same outputs in every cycle from any shared state, with a variant that must fail.
